@@ -2,8 +2,10 @@ package lex_pkg;
 
   // token fields
   localparam int TOKEN_W  = 64;
+  /* verilator lint_off UNUSEDPARAM */
   localparam int OFFSET_W = 24;
   localparam int INDEX_W  = 24;
+  /* verilator lint_on UNUSEDPARAM */
 
   localparam logic [3:0] TYPE_OBJ_OPEN  = 4'd0;
   localparam logic [3:0] TYPE_OBJ_CLOSE = 4'd1;
@@ -18,10 +20,12 @@ package lex_pkg;
 
   // flag bits within [59:56]
   localparam int FLAG_LAST     = 3;
+  /* verilator lint_off UNUSEDPARAM */
   localparam int FLAG_KEY      = 0;
   localparam int FLAG_MINUS    = 0;
   localparam int FLAG_FRACTION = 1;
   localparam int FLAG_EXPONENT = 2;
+  /* verilator lint_on UNUSEDPARAM */
 
   // error classes
   localparam logic [2:0] ERR_FRAMING   = 3'd0;
@@ -37,11 +41,22 @@ package lex_pkg;
   localparam int BEAT_DEPTH  = 2;
   localparam int STACK_DEPTH = 256;
 
-  // reorder pool
-  localparam int POOL_ROWS   = 128;
-  localparam int ROW_W       = 7;
-  localparam int BANKS       = 4;
-  localparam int ORDER_DEPTH = 128;
+  // reorder pool and order queue
+  localparam int POOL_ROWS    = 128;
+  localparam int ROW_W        = 7;
+  localparam int BANKS        = 4;
+  localparam int ORDER_DEPTH  = 128;
+  localparam int ORDER_W      = 7;
+  localparam int RESERVE_ROWS = 2;
+
+  // crossbar input stage per lane
+  localparam int STAGE_DEPTH = 3;
+
+  // cycles the cut condition must hold, longer than the delay of its registered terms
+  localparam int CUT_HOLD = 16;
+
+  // open-record entries with no lane, for records whose beats are dropped
+  localparam int DROP_SLOTS = 2;
 
   // bist command bus
   typedef struct packed {

@@ -1,0 +1,149 @@
+module lex_token_xbar #(
+  parameter int N_LANES = 16
+) (
+  input  logic                                             clk,
+  input  logic                                             rst_n,
+  input  logic                                             scan_en,
+
+  input  logic [N_LANES-1:0]                               tok_valid,
+  input  logic [N_LANES-1:0][lex_pkg::TOKEN_W-1:0]         tok_data,
+  output logic [N_LANES-1:0]                               tok_ready,
+
+  input  logic [N_LANES-1:0]                               flush,
+  input  logic [N_LANES-1:0][1:0]                          lane_bank,
+  input  logic [N_LANES-1:0]                               lane_alloc_ok,
+
+  output logic [lex_pkg::BANKS-1:0]                        wr_valid,
+  output logic [lex_pkg::BANKS-1:0][N_LANES-1:0]           wr_grant,
+  output logic [lex_pkg::BANKS-1:0][lex_pkg::TOKEN_W-1:0]  wr_data,
+  output logic [N_LANES-1:0]                               stage_valid,
+  output logic                                             empty
+);
+
+  localparam int BANKS = lex_pkg::BANKS;
+  localparam int TOKEN_W = lex_pkg::TOKEN_W;
+
+  // three entries per lane, because the ready is registered and a token may wait for its bank
+  localparam int DEPTH = lex_pkg::STAGE_DEPTH;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam logic [PTR_W-1:0] LAST_SLOT = PTR_W'(DEPTH - 1);
+
+  logic [N_LANES-1:0]              head_valid;
+  logic [N_LANES-1:0][TOKEN_W-1:0] head_data;
+  logic [N_LANES-1:0]              push;
+  logic [N_LANES-1:0]              pop;
+  logic [TOKEN_W-1:0]              slot [N_LANES][DEPTH];
+  logic [PTR_W-1:0]                write_ptr [N_LANES];
+  logic [PTR_W-1:0]                read_ptr [N_LANES];
+  logic [PTR_W:0]                  count [N_LANES];
+
+  assign push = tok_valid & tok_ready & ~flush;
+
+  always_comb begin
+    pop = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pop = pop | wr_grant[b];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      head_valid[i] = count[i] != '0;
+      head_data[i] = slot[i][read_ptr[i]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_ready <= '0;
+      for (int i = 0; i < N_LANES; i++) begin
+        write_ptr[i] <= '0;
+        read_ptr[i] <= '0;
+        count[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < N_LANES; i++) begin
+        logic [PTR_W:0] next_count;
+
+        next_count = count[i] + (PTR_W + 1)'(push[i]) - (PTR_W + 1)'(pop[i]);
+        if (flush[i]) begin
+          next_count = '0;
+          write_ptr[i] <= '0;
+          read_ptr[i] <= '0;
+        end else begin
+          if (push[i]) begin
+            write_ptr[i] <= (write_ptr[i] == LAST_SLOT) ? '0 : write_ptr[i] + 1'b1;
+          end
+          if (pop[i]) begin
+            read_ptr[i] <= (read_ptr[i] == LAST_SLOT) ? '0 : read_ptr[i] + 1'b1;
+          end
+        end
+        count[i] <= next_count;
+        tok_ready[i] <= next_count < (PTR_W + 1)'(DEPTH);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < N_LANES; i++) begin : g_stage
+    for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+      logic               slot_clk;
+      logic [TOKEN_W-1:0] stored;
+
+      lex_clock_gate u_gate (
+        .clk(clk),
+        .enable(push[i] && (write_ptr[i] == PTR_W'(k))),
+        .test_enable(scan_en),
+        .gclk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= tok_data[i];
+      end
+
+      assign slot[i][k] = stored;
+    end
+  end
+
+  // one arbiter per bank
+  logic [BANKS-1:0][N_LANES-1:0] request;
+  logic [N_LANES-1:0]            stage_full;
+
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      stage_full[i] = count[i] >= (PTR_W + 1)'(DEPTH - 1);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < N_LANES; i++) begin
+        request[b][i] = head_valid[i] && !flush[i] && (lane_bank[i] == 2'(b)) && ((b != 0) || lane_alloc_ok[i]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
+    lex_rr_arbiter #(
+      .N(N_LANES)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request[b]),
+      .urgent(stage_full),
+      .grant(wr_grant[b])
+    );
+
+    always_comb begin
+      wr_data[b] = '0;
+      for (int i = 0; i < N_LANES; i++) begin
+        wr_data[b] = wr_data[b] | (head_data[i] & {TOKEN_W{wr_grant[b][i]}});
+      end
+    end
+
+    assign wr_valid[b] = |wr_grant[b];
+  end
+
+  assign stage_valid = head_valid;
+  assign empty = !(|head_valid);
+
+endmodule
