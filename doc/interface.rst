@@ -1,0 +1,1026 @@
+Hualien-LEX interface
+=====================
+
+hualien_lex turns JSON records into token tapes. A record arrives on the west
+port as 16-byte beats of a 128-bit AXI4-Stream, is lexed one byte per cycle in
+one of N_LANES lanes, and leaves on the east port as a tape of 64-bit tokens,
+four to a 256-bit beat. Tapes leave in the order in which their records
+arrived. Configuration, counters and BIST results are reached through an
+AHB-Lite slave on the fabric clock.
+
+The protocols at the ports are those of AMBA AXI4-Stream and AMBA
+AHB-Lite. JSON syntax follows RFC 8259 and UTF-8 validation follows RFC 3629.
+Where this document is silent, the behaviour is not part of the interface.
+
+Terms
+-----
+
+A record is the sequence of beats between a first beat and the beat with
+s_axis_tlast, all carrying the same tag. A record is open from the acceptance
+of its first beat until its tlast beat is accepted. A record is held from the
+acceptance of its first beat until the east beat that carries the last token
+of its tape has been transferred. A record that is dropped (see
+`Contention`_) is not held. The oldest record is the held record whose first
+beat was accepted earliest. The source is the DMA block that drives the west
+port, and the tape writer is the block that takes the east port.
+
+Parameter
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - name
+     - value
+     - meaning
+   * - N_LANES
+     - 16
+     - Number of lexer lanes and stack macros. Legal values are 12 to 18.
+       Widths that depend on the lane count are derived from it.
+
+Ports
+-----
+
+Inputs and outputs are synchronous to the clock given in their row. A port
+without a clock is static or asynchronous as stated.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - clk_core
+     - 1
+     - in
+     -
+     - Core clock, 800 MHz (1.25 ns). Clocks everything except the
+       register file.
+   * - clk_fab
+     - 1
+     - in
+     -
+     - Fabric clock, 400 MHz (2.5 ns), asynchronous to clk_core.
+       Clocks the register file.
+   * - rst_core_n
+     - 1
+     - in
+     - asynchronous
+     - Core reset, active low. Asserted asynchronously, released
+       synchronously inside the block.
+   * - rst_fab_n
+     - 1
+     - in
+     - asynchronous
+     - Fabric reset, active low. Asserted asynchronously, released
+       synchronously inside the block.
+
+West stream (AXI4-Stream slave)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - s_axis_tvalid
+     - 1
+     - in
+     - clk_core
+     - Beat valid.
+   * - s_axis_tready
+     - 1
+     - out
+     - clk_core
+     - Beat accepted when high together with s_axis_tvalid. Driven from a
+       flop.
+   * - s_axis_tdata
+     - 128
+     - in
+     - clk_core
+     - Record bytes. Byte k of the beat is tdata[8k+7:8k] and is the k-th
+       byte in stream order.
+   * - s_axis_tkeep
+     - 16
+     - in
+     - clk_core
+     - Bit k marks byte k as part of the record.
+   * - s_axis_tlast
+     - 1
+     - in
+     - clk_core
+     - Last beat of the record.
+   * - s_axis_tuser
+     - 16
+     - in
+     - clk_core
+     - Record tag, the same on every beat of a record.
+
+East stream (AXI4-Stream master)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - m_axis_tvalid
+     - 1
+     - out
+     - clk_core
+     - Beat valid. Driven from a flop.
+   * - m_axis_tready
+     - 1
+     - in
+     - clk_core
+     - Tape writer ready.
+   * - m_axis_tdata
+     - 256
+     - out
+     - clk_core
+     - Token i of the beat is tdata[64i+63:64i], i = 0 to 3, in tape order.
+   * - m_axis_tkeep
+     - 32
+     - out
+     - clk_core
+     - tkeep[8i+7:8i] is all ones when token i is valid and all zeros
+       otherwise. Valid tokens are contiguous from token 0.
+   * - m_axis_tlast
+     - 1
+     - out
+     - clk_core
+     - The beat carries the last token of its tape.
+   * - m_axis_tuser
+     - 16
+     - out
+     - clk_core
+     - Tag of the record whose tape the beat carries.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ahb_hsel
+     - 1
+     - in
+     - clk_fab
+     - Slave select.
+   * - ahb_haddr
+     - 12
+     - in
+     - clk_fab
+     - Byte address of a 32-bit register.
+   * - ahb_htrans
+     - 2
+     - in
+     - clk_fab
+     - Transfer type. IDLE and BUSY get a zero-wait OKAY response.
+   * - ahb_hwrite
+     - 1
+     - in
+     - clk_fab
+     - Write when high.
+   * - ahb_hsize
+     - 3
+     - in
+     - clk_fab
+     - Must be 2 (word). Any other size gets an ERROR response.
+   * - ahb_hburst
+     - 3
+     - in
+     - clk_fab
+     - Not used. Each beat of a burst is decoded as a single transfer.
+   * - ahb_hprot
+     - 4
+     - in
+     - clk_fab
+     - Not used.
+   * - ahb_hmastlock
+     - 1
+     - in
+     - clk_fab
+     - Not used.
+   * - ahb_hready
+     - 1
+     - in
+     - clk_fab
+     - Bus ready. An address phase is taken when ahb_hsel, ahb_hready and
+       ahb_htrans[1] are high.
+   * - ahb_hwdata
+     - 32
+     - in
+     - clk_fab
+     - Write data.
+   * - ahb_hreadyout
+     - 1
+     - out
+     - clk_fab
+     - Slave ready.
+   * - ahb_hresp
+     - 1
+     - out
+     - clk_fab
+     - Response, OKAY (0) or ERROR (1).
+   * - ahb_hrdata
+     - 32
+     - out
+     - clk_fab
+     - Read data.
+
+BIST and scan
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - bist_start
+     - 1
+     - in
+     - clk_core
+     - BIST request, a one-cycle pulse.
+   * - bist_done
+     - 1
+     - out
+     - clk_core
+     - High from the end of a BIST run until the next run starts.
+   * - bist_fail
+     - 1
+     - out
+     - clk_core
+     - High when a macro failed in the last BIST run.
+   * - scan_mode
+     - 1
+     - in
+     - static
+     - Test mode. High for the whole of a scan test, low otherwise.
+   * - scan_en
+     - 1
+     - in
+     - clk_core
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - scan_in
+     - 16
+     - in
+     - clk_core
+     - Scan chain inputs, one per chain.
+   * - scan_out
+     - 16
+     - out
+     - clk_core
+     - Scan chain outputs, one per chain.
+
+In functional and BIST operation scan_mode and scan_en must be low.
+
+West stream
+-----------
+
+Beats
+~~~~~
+
+A beat whose tag equals the tag of an open record continues that record. A
+beat with any other tag starts a new record. The tag is the only link between
+the beats of a record, so a beat sent with a wrong tag either starts a new
+record or continues another open record, and the lexer then reports whatever
+error the resulting bytes contain. No error class is given to tags.
+
+s_axis_tkeep must be 16'hFFFF on every beat except the tlast beat. On the
+tlast beat it must be nonzero and contiguous from bit 0. Bytes with tkeep low
+are not part of the record. The handling of any other tkeep value is given in
+`Errors`_.
+
+Obligations of the source
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source must keep to these rules:
+
+* It keeps at most as many records open as there are enabled lanes
+  (STATUS.ENABLED_LANES).
+* It changes the lane enables and the depth limit only while no record is
+  open.
+* After rst_core_n it starts again with the first beat of a record (see
+  `Resets`_).
+* For the rated throughput it pads each record with spaces (0x20) to a whole
+  number of beats, which section 2 of RFC 8259 allows after a value.
+  Unpadded records are lexed correctly at a lower byte rate.
+
+The block does not hang when the first two rules are broken. The outcomes are
+given in `Contention`_.
+
+Tokens and tapes
+----------------
+
+Token format
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [63:60]
+     - Type.
+   * - [59]
+     - LAST. Set on the last token of the tape and on no other.
+   * - [58:56]
+     - Type flags.
+   * - [55:32]
+     - Byte offset of the token's first byte in its record, from 0. The
+       field is 24 bits wide and wraps.
+   * - [31:0]
+     - Length of the token in bytes. On a closing bracket it holds instead
+       the tape index of the matching opening bracket, a 24-bit value
+       extended with zeros.
+
+The tape index is the position of a token in its record's tape, counted from
+0 in 24 bits.
+
+.. list-table:: Token types
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - code
+     - type
+     - flags [58:56]
+     - [31:0]
+   * - 0
+     - OBJ_OPEN
+     - 0
+     - 1
+   * - 1
+     - OBJ_CLOSE
+     - 0
+     - tape index of the OBJ_OPEN
+   * - 2
+     - ARR_OPEN
+     - 0
+     - 1
+   * - 3
+     - ARR_CLOSE
+     - 0
+     - tape index of the ARR_OPEN
+   * - 4
+     - STRING
+     - [56] key, set when the string is in the key position of an object
+     - bytes from the opening quote to the closing quote, both included
+   * - 5
+     - NUMBER
+     - [56] minus sign, [57] fraction part, [58] exponent part
+     - bytes of the number, from its sign or first digit to its last digit
+   * - 6
+     - TRUE
+     - 0
+     - 4
+   * - 7
+     - FALSE
+     - 0
+     - 5
+   * - 8
+     - NULL
+     - 0
+     - 4
+   * - 15
+     - ERROR
+     - error class (see `Errors`_)
+     - 0
+
+Type codes 9 to 14 are never sent.
+
+Tape rules
+~~~~~~~~~~
+
+A record holds exactly one JSON value, with optional whitespace before and
+after it. Whitespace is 0x20, 0x09, 0x0A and 0x0D. The value can be of any
+type, so a record holding only ``5`` gives a tape of one NUMBER token with
+LAST set.
+
+The token that completes the top-level value is held back until the record
+ends, so that LAST can be set on it. A number is ended by whitespace, a comma,
+a closing bracket or the end of the record. A literal must be followed by one
+of these as well.
+
+Strings accept the escapes ``\"``, ``\\``, ``\/``, ``\b``, ``\f``, ``\n``,
+``\r``, ``\t`` and ``\uXXXX`` with exactly four hexadecimal digits of either
+case. Surrogate pairing of ``\u`` escapes is not checked. Bytes of 0x80 and
+above inside a string must form UTF-8 sequences that are well formed under
+section 4 of RFC 3629.
+
+A byte can give at most two tokens. A number or literal ended by a closing
+bracket gives the value token and then the closing token.
+
+For ``{"a":[1,2]}`` the tape is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 14 14 28
+
+   * - index
+     - type
+     - LAST
+     - flags
+     - offset
+     - [31:0]
+   * - 0
+     - OBJ_OPEN
+     - 0
+     - 0
+     - 0
+     - 1
+   * - 1
+     - STRING
+     - 0
+     - key
+     - 1
+     - 3
+   * - 2
+     - ARR_OPEN
+     - 0
+     - 0
+     - 5
+     - 1
+   * - 3
+     - NUMBER
+     - 0
+     - 0
+     - 6
+     - 1
+   * - 4
+     - NUMBER
+     - 0
+     - 0
+     - 8
+     - 1
+   * - 5
+     - ARR_CLOSE
+     - 0
+     - 0
+     - 9
+     - 2
+   * - 6
+     - OBJ_CLOSE
+     - 1
+     - 0
+     - 10
+     - 0
+
+Errors
+~~~~~~
+
+An error ends the tape with an ERROR token, which carries LAST and its class
+in flags [58:56]. Its offset is that of the byte at which the error is
+detected, except for the classes FRAMING, TRUNCATED and OVERFLOW (see the
+table). The lane sends nothing more for that record and skips its remaining
+bytes. A token in progress when the error is detected is not sent, so
+``[1x`` gives ARR_OPEN and then ERROR NUMBER at offset 2.
+
+.. list-table:: Error classes
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - class
+     - name
+     - cause
+     - offset
+   * - 0
+     - FRAMING
+     - A beat with a tkeep value that `Beats`_ does not allow.
+     - first byte of that beat
+   * - 1
+     - SYNTAX
+     - An unexpected byte, a trailing comma, a missing colon, a bad
+       literal, a byte of 0x80 or above outside a string, or a byte other
+       than whitespace after the top-level value.
+     - that byte
+   * - 2
+     - STRING
+     - A byte below 0x20 inside a string, a bad escape or a bad ``\u``
+       digit.
+     - that byte
+   * - 3
+     - UTF8
+     - An overlong form, a surrogate (U+D800 to U+DFFF), a value above
+       U+10FFFF, a bad continuation byte, or a sequence cut short by a
+       byte that is not a continuation byte.
+     - first byte that no well-formed sequence can hold in its place
+   * - 4
+     - NUMBER
+     - A leading zero followed by a digit, a ``-``, ``.``, ``e`` or ``E``
+       not followed by a digit, or a byte that neither continues nor ends
+       a number.
+     - that byte
+   * - 5
+     - DEPTH
+     - An opening bracket that would make the nesting deeper than the
+       depth limit.
+     - that bracket
+   * - 6
+     - TRUNCATED
+     - The record ends inside a string or literal, with containers open,
+       or with no value at all.
+     - record length (one past the last byte)
+   * - 7
+     - OVERFLOW
+     - The record was cut, or found no lane (see `Contention`_).
+     - 0
+
+A FRAMING error is detected at the beat, so none of that beat's bytes is
+lexed. The later beats of the record are accepted and dropped.
+
+When a record ends with containers open, the TRUNCATED token takes the place
+of the closing token of the last byte, if there is one. ``[[1]`` therefore
+gives ARR_OPEN, ARR_OPEN, NUMBER, ERROR TRUNCATED at offset 4, while the
+same bytes padded with spaces to 16 give ARR_OPEN, ARR_OPEN, NUMBER,
+ARR_CLOSE and ERROR TRUNCATED at offset 16. A record that
+holds only whitespace gives a tape of one ERROR TRUNCATED token.
+
+A number in progress at the end of the record ends there, as a number ended
+by whitespace would. When the number is incomplete (``-``, ``1.``, ``1e`` or
+``2e-``), the end of the record counts as the byte that should have continued
+it, and the tape ends with ERROR NUMBER at the record length and no NUMBER
+token. A complete literal at the end of the record is sent (``[true`` gives
+ARR_OPEN, TRUE and ERROR TRUNCATED at 5). A string or an incomplete literal
+at the end of the record gives TRUNCATED with no token for it.
+
+A number or literal ended by whitespace, a comma or a closing bracket is sent
+even when that byte turns out to be a syntax error, so ``[1}`` gives
+ARR_OPEN, NUMBER and ERROR SYNTAX at 2. Any other byte after a number gives
+NUMBER (``[1:2]`` gives ARR_OPEN and ERROR NUMBER at 2), and any other byte
+after a literal gives SYNTAX.
+
+Inside a multi-byte UTF-8 sequence, a byte outside the expected continuation
+range gives UTF8 at that byte, even when it is a quote, a backslash or a
+control byte.
+
+A byte other than whitespace after the top-level value gives SYNTAX. The held
+token is then sent without LAST, and the ERROR token follows it as the last
+token. A FRAMING error after a complete top-level value is handled the same
+way, with the held token sent without LAST and ERROR FRAMING after it.
+
+An opening bracket met with d containers open is legal when d is less than
+the depth limit, which is 1 to 256. With a limit of 256, a record nesting 256
+brackets is lexed without error, and the 257th nested opening bracket gives
+DEPTH at its offset.
+
+East stream
+-----------
+
+A tape starts on a beat of its own, and a beat holds tokens of one tape
+only. Token i of a tape is token (i mod 4) of beat (i div 4) of that tape.
+In a tape that was not cut, all beats but the last hold four tokens, and
+the last holds one to four. m_axis_tlast is set on the beat that holds the
+token with LAST, and m_axis_tuser carries the record's tag on every beat of
+its tape. The values of m_axis_tdata in token slots with tkeep low carry no
+meaning.
+
+Tapes leave in the order in which the first beats of their records were
+accepted at the west port. A record dropped for lack of an order-queue entry
+has no tape and takes no place in this order.
+
+How the tokens of a cut tape are packed into beats, that is whether the
+OVERFLOW token shares a beat with the last tokens written before the cut or
+takes a beat of its own, is open. This behaviour is not yet specified. A
+checker should compare the token sequence of a cut tape and not its beat
+boundaries.
+
+Registers
+---------
+
+The register file answers on the AHB-Lite slave. Registers are 32-bit words
+at word-aligned addresses. Bits not listed read as 0 and ignore writes.
+A read or write of an address not in the table, or a transfer whose
+ahb_hsize is not 2, gets the two-cycle ERROR response defined in the section
+Slave transfer responses of AMBA AHB-Lite. Other transfers complete with OKAY
+and no wait state. A write to a read-only register is ignored and gets OKAY.
+
+Registers marked core in the access column are kept in the clk_core domain.
+A read returns a snapshot that follows the core a few cycles behind. An
+access to one of them gets ERROR while STATUS.CORE_READY is 0. The bound on
+the snapshot delay and on the time from the end of rst_core_n to
+CORE_READY is open. This behaviour is not yet specified.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 16 12 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C45_5810
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - W1, reads 0
+     - 0
+     - [0] APPLY, [1] BIST_START.
+   * - 0x008
+     - STATUS
+     - RO
+     - see text
+     - [0] CFG_VALID, [1] CFG_ACK, [2] CORE_READY, [12:8] ENABLED_LANES.
+   * - 0x010
+     - LANE_ENABLE
+     - RW
+     - all ones
+     - [N_LANES-1:0] lane enables.
+   * - 0x014
+     - DEPTH_LIMIT
+     - RW
+     - 256
+     - [8:0] depth limit.
+   * - 0x020
+     - BIST_STATUS
+     - RO, core
+     - 0
+     - [0] DONE, [1] FAIL, [2] RUNNING, [3] REFUSED.
+   * - 0x024
+     - BIST_RESULT
+     - RO, core
+     - 0
+     - [N_LANES-1:0] stack macro of lane i failed, [N_LANES+3:N_LANES]
+       reorder bank j failed.
+   * - 0x040 + 4k
+     - ERR_COUNT[k]
+     - RO, core
+     - 0
+     - Tapes that ended with error class k, for k = 0 to 7. 32 bits,
+       wrapping.
+   * - 0x060
+     - TAPES
+     - RO, core
+     - 0
+     - Tapes sent east. 32 bits, wrapping.
+   * - 0x064
+     - DROPPED
+     - RO, core
+     - 0
+     - Records discarded for lack of an order-queue entry. 32 bits,
+       wrapping.
+
+.. list-table:: Register fields
+   :header-rows: 1
+   :widths: 26 74
+
+   * - field
+     - meaning
+   * - CTRL.APPLY
+     - Writing 1 sends LANE_ENABLE and DEPTH_LIMIT to the core as one
+       configuration transfer and sets CFG_VALID.
+   * - CTRL.BIST_START
+     - Writing 1 requests a BIST run, as a pulse on bist_start does. A
+       write with this bit set gets ERROR while CORE_READY is 0.
+   * - STATUS.CFG_VALID
+     - The register file holds a configuration written by software and
+       applied with APPLY. Cleared by rst_fab_n.
+   * - STATUS.CFG_ACK
+     - The core has acknowledged the last configuration transfer and
+       holds that configuration.
+   * - STATUS.CORE_READY
+     - The clk_core domain is out of reset and answers.
+   * - STATUS.ENABLED_LANES
+     - Number of enabled lanes in the configuration that the core holds.
+       Its value while the core holds no valid configuration is open.
+       This behaviour is not yet specified.
+   * - LANE_ENABLE
+     - Bit i enables lane i for new records. Takes effect at the next
+       APPLY.
+   * - DEPTH_LIMIT
+     - Deepest legal nesting, 1 to 256. A write of 0 or of more than 256
+       gets ERROR and leaves the register unchanged. Takes effect at the
+       next APPLY.
+
+Writing 1 to both CTRL bits performs both actions.
+
+Configuration
+-------------
+
+The register file owns LANE_ENABLE and DEPTH_LIMIT, and the core works on a
+copy. The copy is loaded by a configuration transfer, a request and
+acknowledge handshake across the clocks with the data held stable. The core
+applies a transfer whole and never a mix of an old and a new one.
+
+s_axis_tready stays low while the core holds no valid configuration. After
+power-up, and after rst_fab_n, CFG_VALID is 0 and the west port stays
+closed until software has written LANE_ENABLE and DEPTH_LIMIT (if the reset
+values are not wanted), written CTRL.APPLY and the core has acknowledged the
+transfer. STATUS.CFG_ACK shows the acknowledgement. Every reset of either
+domain ends with a configuration transfer, which is described under
+`Resets`_.
+
+A lane enabled by a transfer receives new records from then on. A lane
+disabled by a transfer while it holds an open record finishes that record
+and then receives no new one.
+
+Whether s_axis_tready falls while a transfer started by APPLY outside a reset
+is in progress is open. This behaviour is not yet specified. A change of
+DEPTH_LIMIT applied while a record is open is outside the rules of the
+source, and which limit the lanes then use for that record is open. This
+behaviour is not yet specified. The outcome of applying LANE_ENABLE = 0 is
+open. This behaviour is not yet specified.
+
+Throughput and latency
+----------------------
+
+Each lane lexes one byte per cycle, and a lane takes the first byte of its
+next record in the cycle after the last byte of the one before. The rated
+throughput is 16 bytes per clk_core cycle (12.8 GB/s at 800 MHz) at
+N_LANES = 16, under these conditions:
+
+* the source offers a beat in every cycle and interleaves beats of up to one
+  open record per lane, in turn,
+* records are 96 to 160 bytes long and padded with spaces to whole beats,
+* the records average at least 6 bytes per token,
+* m_axis_tready is high.
+
+The figure counts JSON bytes accepted at the west port per clk_core cycle
+over the steady part of such traffic, padding spaces included. On the same
+traffic without padding the west port must accept one beat per cycle in the
+steady part. Because a partial last beat carries fewer than 16 bytes, the
+byte rate on unpadded records is lower.
+
+The idle latency is counted in clk_core cycles from the edge at which the
+west port accepts the only beat of a 16-byte record to the edge at which the
+east port transfers the beat that holds its last token. It applies with all
+lanes idle, the record oldest and m_axis_tready high. It must not exceed 26
+cycles.
+
+Contention
+----------
+
+The table gives the outcome wherever two requests meet on one resource or a
+rule of the source is broken. The reorder pool holds 128 rows of four tokens.
+Two of the rows are kept for the oldest record. The order queue holds 128
+entries, one for each held record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - outcome
+   * - East port stalled
+     - The oldest record's lane waits, the other lanes fill the pool and
+       stop, and then the west port waits. No token is lost and no record
+       is cut.
+   * - Pool full for a lane
+     - A lane that cannot get a row stops lexing. Once its beat buffer is
+       full, beats for it wait at the west port. It continues when rows
+       are freed.
+   * - Deadlock at the west port (cut)
+     - A record is cut only when all of these hold: the oldest record is
+       open and its lane has lexed every beat accepted for it, with no beat
+       of it in flight inside the block, the packer has read and freed
+       every complete row of the oldest record, and the beat waiting at the west
+       port either belongs to another lane that has no beat credit and is
+       stopped for lack of rows, or is the first beat of a new record that
+       finds no enabled lane without an open record. The record of the
+       waiting beat is then cut. Its tape holds the tokens already written
+       to the pool (a prefix of the full tape) followed by ERROR OVERFLOW
+       at offset 0. Its lane becomes free, and its remaining beats are
+       accepted and dropped. The oldest record is never cut.
+   * - New record with no free enabled lane
+     - The beat waits at the west port until an enabled lane without an
+       open record is found, or until the cut condition above holds. In the
+       second case all its beats are accepted and dropped, and it gets a
+       tape of one ERROR OVERFLOW token if an order-queue entry is free.
+       Otherwise it is dropped as in the order-queue case.
+   * - Order queue full
+     - A new record that finds no free order-queue entry is accepted and
+       discarded whole. All its beats are accepted and dropped, no tape is
+       sent, and DROPPED is incremented once.
+   * - No-loss limits
+     - While the source keeps to its rules, no record is dropped as long as
+       fewer than 128 records are held, and no record is cut as long as the
+       records other than the oldest hold at most 124 rows (496 tokens when
+       every row is full). A tape holds one row per four tokens written,
+       rounded up, until the packer has read them.
+   * - More records open than enabled lanes
+     - Handled as a new record with no free enabled lane.
+   * - Lane enable or depth limit changed while a record is open
+     - See `Configuration`_.
+   * - tkeep not allowed by `Beats`_
+     - See `Errors`_.
+   * - Beat with a wrong tag
+     - See `Beats`_.
+   * - Nesting at 256 and 257, and a closing bracket that ends a record
+       with containers still open
+     - See `Errors`_.
+   * - BIST request while the data path holds anything
+     - Refused. See `BIST`_.
+   * - BIST request in the cycle in which a beat is accepted
+     - Refused, and the beat is processed normally. See `BIST`_.
+   * - rst_core_n alone
+     - See `Resets`_.
+   * - rst_fab_n alone
+     - See `Resets`_.
+   * - AHB access to a core register while CORE_READY is 0
+     - See `Registers`_.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each must be held low
+for at least the minimum in the table below, counted in rising edges of its
+own clock, which must run throughout.
+Either reset can be asserted alone, or both together in any order, at any
+time relative to the other clock. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - reset
+     - minimum
+     - effect
+   * - rst_core_n
+     - 8 clk_core cycles
+     - Clears all records, tapes, lanes, counters and BIST results, and
+       drives bist_done and bist_fail low. The core's configuration copy
+       is lost and is loaded again by a transfer when the reset ends.
+   * - rst_fab_n
+     - 8 clk_fab cycles
+     - Returns the register file to its reset values, with CFG_VALID = 0.
+       The core keeps running on its last configuration while the reset is
+       low. Counters and BIST results are kept, because they live in the
+       core.
+
+rst_core_n
+~~~~~~~~~~
+
+s_axis_tready and m_axis_tvalid change only at clk_core edges. Both fall at
+the first rising edge of clk_core after rst_core_n falls. A west beat whose
+handshake completes at that edge is discarded. An east beat whose handshake
+completes at that edge has been transferred. From the next edge on, the
+logic behind the ports is in reset.
+
+After the reset ends, s_axis_tready stays low until the core has acknowledged
+a configuration transfer that carries a valid configuration.
+m_axis_tvalid stays low until a new tape is ready.
+
+The block holds nothing of the traffic before the reset. The source must start
+again with the first beat of a record and must not send the remaining beats
+of a record that was open. The tape writer must discard any tape whose
+tlast beat had not been transferred by the first edge after rst_core_n fell.
+
+While the core is in reset, core registers and a CTRL write with BIST_START
+get ERROR, and STATUS.CORE_READY reads 0. A CTRL.APPLY written during the
+reset is carried out by the transfer at the end of the reset.
+
+rst_fab_n
+~~~~~~~~~
+
+The core keeps running on its last configuration while rst_fab_n is low, and
+the west and east ports keep working. When the reset ends, the register file
+holds its reset values with CFG_VALID = 0. The transfer at the end of the
+reset tells the core that it holds no valid configuration, so s_axis_tready
+falls and stays low until software has applied a configuration (see
+`Configuration`_). Records already open wait at the west port during that
+time, and the lanes and the east port finish the work they hold.
+
+The master must drive ahb_htrans to IDLE while rst_fab_n is low, and
+ahb_hreadyout is high during the reset, as the Reset section of AMBA
+AHB-Lite requires. The response to a transfer that the master starts in the
+first clk_fab cycles after rst_fab_n rises, before the register file has left
+its internal reset, is open. This behaviour is not yet specified.
+
+BIST
+----
+
+A BIST run tests all SRAM macros with March C- (elements up w0, up r0w1,
+up r1w0, down r0w1, down r1w0, up r0) under two data backgrounds (all zeros
+and ones, then the checkerboards 0101 and 1010). All 20 macros are tested at
+once at the clk_core rate. The reorder banks read on their read port and
+write on their write port.
+
+A run is requested by a one-cycle pulse on bist_start or by a write of 1 to
+CTRL.BIST_START. On a request, s_axis_tready falls at the next rising edge.
+The block then waits until a beat accepted in the cycle of the request would
+be visible, and checks that the data path is empty: no open record, no record
+whose tape is still to be sent, every lane idle, and no beat in the west
+skid register or the east output register. If it is
+empty, the run starts. Otherwise the request is refused, BIST_STATUS.REFUSED
+is set and s_axis_tready is released. A refused request changes no record,
+tape or east beat. The number of cycles for which s_axis_tready is held low
+before a refusal is open. This behaviour is not yet specified.
+
+While a run is in progress, s_axis_tready and m_axis_tvalid are low and
+BIST_STATUS.RUNNING is 1. At the end of the run, bist_done rises,
+BIST_STATUS.DONE is set, bist_fail and BIST_STATUS.FAIL show whether any
+macro failed, and BIST_RESULT shows which ones. The west port then reopens.
+A run must end within 11,999 clk_core cycles of the edge at which the
+request is sampled (about 5,200 are expected).
+
+.. list-table:: BIST_RESULT bits at N_LANES = 16
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - macro
+   * - [15:0]
+     - Stack macro of lane 0 to 15.
+   * - [19:16]
+     - Reorder bank 0 to 3.
+
+The effect of a request that arrives while a run is in progress, of
+bist_start held high for more than one cycle, and of a refused request on
+DONE, FAIL and the bist_done and bist_fail pins is open. This behaviour is
+not yet specified.
+
+Scan
+----
+
+In scan_mode the reset synchronizers are bypassed, so rst_core_n and
+rst_fab_n reset their domains directly, and each macro's read data is
+replaced at its wrapper by a flop that captures the wrapper's write data in
+every cycle. Scan capture therefore does not depend on SRAM contents. scan_en
+high shifts the chains, and scan_en low captures. In shift both clocks run at
+100 MHz from the tester.
+
+There are 16 chains, from scan_in[c] to scan_out[c]. Their lengths are
+balanced by flop count to within 5%, and the chain lengths are given by the
+scan insertion report of the netlist. The clk_fab flops sit in one chain
+behind a lockup latch. The two synchronizer flops of each reset synchronizer
+are in no chain.
+
+In the RTL, scan_out is driven low and scan_in is not read. The chains exist
+only in the netlist after scan insertion.
+
+SRAM macros
+-----------
+
+Each lane has one 256x32 single-port stack macro (fakeram7_256x32), and the
+reorder buffer has four 128x64 macros with one read and one write port
+(fakeregfile_128x64). The instance paths under the top are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - macro
+     - instance path
+   * - stack of lane i
+     - ``g_lane[i].u_lane.u_stack.u_ram``
+   * - reorder bank j
+     - ``u_reorder.g_bank[j].u_bank.u_ram``
+
+The simulation models behave as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - model
+     - behaviour
+   * - fakeram7_256x32
+     - One access per cycle. A write (ce_in and we_in high) stores wd_in
+       without a mask. A read (ce_in high, we_in low) gives rd_out after
+       the edge. rd_out holds its value after any other cycle, including
+       a write.
+   * - fakeregfile_128x64
+     - A write stores wdata_in under a bitwise wmask_in. A read (ren_in
+       high) gives rdata_out after the edge and returns the old data when
+       the same row is written at the same edge. rdata_out holds its value
+       otherwise.
+
+The design never reads and writes one row of a reorder bank in the same
+cycle, and it always writes with a full mask.
+
+For fault injection in the testbench, each macro model reads the plusarg
+``+ram_fault=<text>``. A model whose hierarchical name contains the text has
+bit 0 of its read data stuck at 1. The text should include the closing
+bracket of the index (for example ``g_lane[1].``), so that lane 1 does not
+also select lanes 10 to 15.
