@@ -266,6 +266,7 @@ def errors_set():
         (b'["\\u00e9\\uD83D\\uDE42\\uffff\\u0000"]', "u escapes, pair unchecked"),
         (b'["\xc2\x80\xdf\xbf\xe0\xa0\x80\xed\x9f\xbf\xee\x80\x80\xef\xbf\xbf"]', "utf-8 boundaries to ffff"),
         (b'["\xf0\x90\x80\x80\xf4\x8f\xbf\xbf\x7f"]', "utf-8 boundaries above ffff, del"),
+        (b'["\xf1\x80\x80\x80\xf3\xbf\xbf\xbf\xf2\xa5\x95\x8a"]', "utf-8 leads f1 to f3"),
         (b' \t\n\r[ 1 , { "a" : null } , true ]\r\n', "whitespace everywhere"),
         (b'{"key":"value1"}', "exactly one beat"),
         (b'{"key":"value12"}', "one byte into the second beat"),
@@ -335,6 +336,15 @@ def cut_set(seed, count=40):
     return records
 
 
+def drop_set(long_count=15, short_count=200):
+    records = []
+    for index in range(long_count):
+        records.append(Record(b"[1]" + b" " * (2400 - 3), "long record %d, 150 beats" % index))
+    for index in range(short_count):
+        records.append(Record(b"[2]", "one-beat record %d" % index, pad=True))
+    return records
+
+
 SETS = [
     ("workload", lambda: workload_set(1601, pad=True), 0x1000, DEPTH_LIMIT),
     ("unpadded", lambda: workload_set(1602, pad=False), 0x2000, DEPTH_LIMIT),
@@ -345,6 +355,7 @@ SETS = [
     ("dense", lambda: dense_set(1603), 0x6000, DEPTH_LIMIT),
     ("short", lambda: short_set(1604), 0x7000, DEPTH_LIMIT),
     ("cut", lambda: cut_set(1605), 0x8000, DEPTH_LIMIT),
+    ("drop", drop_set, 0x9000, DEPTH_LIMIT),
 ]
 
 
