@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+NUM_CORES ?= 8
+VARIANT ?= base
+
+WORK := $(abspath $(BUILD))
+RESULTS := $(WORK)/results/asap7/hualien_lex/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/hualien_lex/$(VARIANT)
+STAMPS := $(WORK)/stamps/$(VARIANT)
+
+# the platform sets DONT_USE_CELLS itself, so the list is given on the command line. DFFHQx4 is added because
+# it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := rtl/lex_pkg.sv $(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(wildcard flow/constraints/*.sdc)
+SETTINGS := flow/config.mk flow/scripts/parasitics.tcl
+
+# each stage keeps a stamp of the sha256 of its inputs, rewritten only when the content changes, so a stage
+# reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(DONT_USE)'; $(2) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan place cts route final ci ci-place check-place check-floorplan check-vt report-timing
+
+# synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
+# exceptions and port delays can change without a new netlist.
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL) $(SETTINGS),grep -h create_clock $(SDC);)
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.done FORCE
+	$(call stamp,$(RESULTS)/1_2_yosys.v $(SDC) $(SETTINGS) $(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	cp flow/constraints/hualien_lex_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.done FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(SDC) $(SETTINGS) flow/scripts/scan_stitch.tcl)
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.sha: $(STAMPS)/global_place.done FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(SDC) $(SETTINGS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(SDC) $(SETTINGS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(SDC) $(SETTINGS))
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	touch $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# ci
+ci:
+	signoff run signoff/hualien_lex.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-place
+	signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# placement gate
+ci-place: $(STAMPS)/global_place.done
+	$(MAKE) --no-print-directory check-place STAGE=2_floorplan MODES=layout
+	$(MAKE) --no-print-directory check-place STAGE=3_3_place_gp CHECK_GRID=0
+	$(MAKE) --no-print-directory check-floorplan STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-vt STAGE=3_3_place_gp
+
+STAGE ?= 3_place
+MODES ?= func bist shift
+CHECK_GRID ?= 1
+LOGS := $(WORK)/logs/asap7/hualien_lex/$(VARIANT)
+
+# openroad runs behind tee here, so the verdict is read from the log
+check-place:
+	for mode in $(MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_place.tcl) CHECK_ODB=$(STAGE).odb CHECK_MODE=$$mode \
+	    CHECK_GRID=$(CHECK_GRID) CHECK_SDC=$(abspath flow/constraints/hualien_lex_$$mode.sdc) \
+	    RUN_LOG_NAME_STEM=check_place_$(STAGE)_$$mode; \
+	  grep -q '^check_place: pass' $(LOGS)/check_place_$(STAGE)_$$mode.log || exit 1; \
+	done
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=check_floorplan_$(STAGE)
+	grep -q '^check_floorplan: pass' $(LOGS)/check_floorplan_$(STAGE).log
+
+check-vt:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=check_vt_$(STAGE)
+	grep -q '^check_vt: pass' $(LOGS)/check_vt_$(STAGE).log
+
+report-timing:
+	for mode in $(MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_modes.tcl) CHECK_ODB=$(STAGE).odb CHECK_MODE=$$mode \
+	    CHECK_SDC=$(abspath flow/constraints/hualien_lex_$$mode.sdc) RUN_LOG_NAME_STEM=report_timing_$(STAGE)_$$mode; \
+	done

@@ -1,0 +1,74 @@
+current_design hualien_lex
+
+# clocks
+# the tester drives both clock pins from one 100 MHz source in shift, so the clocks are timed as synchronous
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 75 [get_clocks clk_fab]
+set_clock_uncertainty -hold 10 [get_clocks clk_fab]
+
+# scan on, synchronizers bypassed
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# boundary cells
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the sram models have a typical view only, so their arcs get 10% instead of 5%, and their setup check 10% more
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -cell_check -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fab [at_mean_arrival clk_fab]
+
+# scan pins
+set scan_in [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4000 $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# resets
+# with scan_mode high the reset pins drive the flops' synchronous resets directly. The tester holds them still
+# through shift, so their paths are bounded to one core period and hold is not checked.
+set_input_delay {*}$core 0 [get_ports {rst_core_n rst_fab_n}]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# west stream
+set west_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$core -max 500 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# east stream
+set east_out [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$core -max 680 $east_out
+set_output_delay {*}$core -min 0 $east_out
+set_input_delay {*}$core -max 680 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+
+# bist pins
+set_input_delay {*}$core -max 4000 [get_ports bist_start]
+set_input_delay {*}$core -min 0 [get_ports bist_start]
+set_output_delay {*}$core -max 4000 [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail}]
+
+# ahb slave
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
+  ahb_hmastlock ahb_hready ahb_hwdata[*]}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fab -max 1100 $ahb_in
+set_input_delay {*}$fab -min 0 $ahb_in
+set_output_delay {*}$fab -max 1100 $ahb_out
+set_output_delay {*}$fab -min 0 $ahb_out

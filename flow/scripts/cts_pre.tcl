@@ -1,0 +1,13 @@
+# sram clock pins off the tree
+# the tree builder would give the macros a separate, earlier branch, so their clock pins leave the net here and
+# are hung on a leaf of the register tree once it is built
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lappend ::macro_clock_pins [list [$inst getName] [$iterm getMTerm] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::report "cts: [llength $::macro_clock_pins] macro clock pins set aside"
