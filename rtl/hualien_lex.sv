@@ -254,7 +254,7 @@ module hualien_lex #(
 
   // lanes
   logic [N_LANES-1:0]       tok_valid;
-  logic [N_LANES-1:0][lex_pkg::TOKEN_W-1:0] tok_data;
+  logic [N_LANES*lex_pkg::TOKEN_W-1:0] tok_data;
   logic [N_LANES-1:0]       tok_ready;
   logic [N_LANES-1:0]       lane_bist_fail;
 
@@ -273,7 +273,7 @@ module hualien_lex #(
       .beat_free(beat_free[i]),
       .cut(lane_cut[i]),
       .tok_valid(tok_valid[i]),
-      .tok_data(tok_data[i]),
+      .tok_data(tok_data[i*lex_pkg::TOKEN_W +: lex_pkg::TOKEN_W]),
       .tok_ready(tok_ready[i]),
       .idle(lane_idle[i]),
       .beats_empty(beats_empty[i]),
@@ -308,9 +308,9 @@ module hualien_lex #(
 
   // crossbar
   logic [BANKS-1:0]                wr_valid;
-  logic [BANKS-1:0][N_LANES-1:0]   wr_grant;
-  logic [BANKS-1:0][lex_pkg::TOKEN_W-1:0]          wr_data;
-  logic [N_LANES-1:0][1:0]         lane_bank;
+  logic [BANKS*N_LANES-1:0]          wr_grant;
+  logic [BANKS*lex_pkg::TOKEN_W-1:0] wr_data;
+  logic [2*N_LANES-1:0]              lane_bank;
   logic [N_LANES-1:0]              lane_alloc_ok;
   logic [N_LANES-1:0]              stage_valid;
   logic                            xbar_empty;
@@ -373,7 +373,7 @@ module hualien_lex #(
   logic                     rd_row_end;
   logic                     rd_row_cut;
   logic [1:0]               rd_row_count;
-  logic [BANKS-1:0][lex_pkg::TOKEN_W-1:0]   rd_data;
+  logic [BANKS*lex_pkg::TOKEN_W-1:0] rd_data;
   logic                     tape_popped;
   logic [LANE_BITS-1:0]     popped_lane;
   logic [BANKS-1:0]         bank_bist_fail;

@@ -149,8 +149,6 @@ module lex_bist_ctrl #(
           end else begin
             state <= S_RELEASE;
             count <= COUNT_W'(RELEASE_CYCLES - 1);
-            result <= fail_in_q;
-            bist_fail <= |fail_in_q;
             bist_cmd.run <= 1'b0;
           end
         end
@@ -164,6 +162,8 @@ module lex_bist_ctrl #(
             bist_active <= 1'b0;
             bist_hold <= 1'b0;
             bist_done <= 1'b1;
+            bist_fail <= |fail_in_q;
+            result <= fail_in_q;
             running <= 1'b0;
           end
         end

@@ -192,7 +192,7 @@ module lex_distributor #(
   logic oldest_starved;
 
   assign continue_blocked = |(live_match & ~has_credit & row_starved_q);
-  assign new_blocked = new_record && (queue_full || (!(|free_lane) && &(~eligible | row_starved_q)));
+  assign new_blocked = new_record && !queue_full && !(|free_lane) && &(~eligible | row_starved_q);
 
   assign oldest_starved = queue_empty
                        || (oldest_valid_q
@@ -243,11 +243,13 @@ module lex_distributor #(
   assign send_new = in_valid && new_record && |free_lane && !queue_full;
   assign cut_live = cut_fire && !new_record;
   assign cut_new = cut_fire && new_record;
-  assign do_push = send_new || (cut_new && !queue_full);
-  assign do_discard = cut_new && queue_full;
-  assign need_drop_entry = cut_new && !in_last;
+  assign do_push = send_new || cut_new;
+  assign need_drop_entry = (cut_new || do_discard) && !in_last;
 
-  assign in_ready = send_live || send_new || (in_valid && drop_match) || cut_fire;
+  // a new record that finds the order queue full is taken and discarded at once
+  assign do_discard = in_valid && new_record && queue_full;
+
+  assign in_ready = send_live || send_new || (in_valid && drop_match) || cut_fire || do_discard;
 
   // a record that is taken without a lane drops its beats through a free lane's entry if there is one
   assign lane_drop_pick = eligible & (~eligible + N_LANES'(1));

@@ -20,7 +20,7 @@ module lex_packer #(
   input  logic                            rd_row_end,
   input  logic                            rd_row_cut,
   input  logic [1:0]                      rd_row_count,
-  input  logic [lex_pkg::BANKS-1:0][lex_pkg::TOKEN_W-1:0] rd_data,
+  input  logic [lex_pkg::BANKS*lex_pkg::TOKEN_W-1:0] rd_data,
   output logic                            tape_popped,
   output logic [LANE_BITS-1:0]            popped_lane,
 
@@ -80,7 +80,7 @@ module lex_packer #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      last_hit[b] = rd_data[b][56 + lex_pkg::FLAG_LAST];
+      last_hit[b] = rd_data[64*b + 56 + lex_pkg::FLAG_LAST];
     end
     row_has_last = |last_hit;
     if (last_hit[0]) begin
@@ -135,10 +135,13 @@ module lex_packer #(
   end
 
   // beat from a row, or the overflow token alone
-  beat_t       incoming;
-  logic [1:0]  top;
-  logic [3:0]  top_type;
-  logic [2:0]  top_class;
+  beat_t        incoming;
+  logic [255:0] incoming_data;
+  logic [3:0]   incoming_keep;
+  logic         incoming_last;
+  logic [1:0]   top;
+  logic [3:0]   top_type;
+  logic [2:0]   top_class;
 
   always_comb begin
     if (stage_synthetic) begin
@@ -149,41 +152,43 @@ module lex_packer #(
       top = row_last;
     end
 
-    incoming.data = '0;
-    incoming.keep = '0;
+    incoming_data = '0;
+    incoming_keep = '0;
     for (int b = 0; b < 4; b++) begin
       if (2'(b) <= top) begin
-        incoming.keep[b] = 1'b1;
-        incoming.data[64*b +: 64] = rd_data[b];
+        incoming_keep[b] = 1'b1;
+        incoming_data[64*b +: 64] = rd_data[64*b +: 64];
       end
       if (merged_overflow && (3'(b) == 3'(top) + 3'd1)) begin
-        incoming.keep[b] = 1'b1;
-        incoming.data[64*b +: 64] = OVERFLOW_TOKEN;
+        incoming_keep[b] = 1'b1;
+        incoming_data[64*b +: 64] = OVERFLOW_TOKEN;
       end
     end
     if (stage_synthetic) begin
-      incoming.data[63:0] = OVERFLOW_TOKEN;
+      incoming_data[63:0] = OVERFLOW_TOKEN;
     end
 
     if (stage_synthetic || merged_overflow) begin
       top_type = lex_pkg::TYPE_ERROR;
       top_class = lex_pkg::ERR_OVERFLOW;
     end else begin
-      top_type = rd_data[top][63:60];
-      top_class = rd_data[top][58:56];
+      top_type = rd_data[64*top + 60 +: 4];
+      top_class = rd_data[64*top + 56 +: 3];
     end
-    incoming.last = stage_synthetic || merged_overflow || (!stage_cut && row_has_last);
-    incoming.tag = stage_tag;
-    incoming.err = incoming.last && (top_type == lex_pkg::TYPE_ERROR);
-    incoming.err_class = top_class;
+    incoming_last = stage_synthetic || merged_overflow || (!stage_cut && row_has_last);
   end
 
+  assign incoming = {incoming_data, incoming_keep, incoming_last, stage_tag, incoming_last && (top_type == lex_pkg::TYPE_ERROR), top_class};
+
   // output queue, entry 0 drives the pins
-  beat_t                entry [OUT_DEPTH];
+  localparam int BEAT_W = $bits(beat_t);
+
+  logic [BEAT_W-1:0]    entry [OUT_DEPTH];
   logic [OUT_DEPTH-1:0] entry_valid;
   logic                 transfer;
-  beat_t                shifted [OUT_DEPTH];
+  logic [BEAT_W-1:0]    shifted [OUT_DEPTH];
   logic [OUT_DEPTH-1:0] shifted_valid;
+  beat_t                head;
 
   assign transfer = entry_valid[0] && m_axis_tready;
   assign out_count = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
@@ -215,15 +220,17 @@ module lex_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry[0] <= '0;
-    end else if (!shifted_valid[0]) begin
-      entry[0] <= incoming;
-    end else begin
+    end else if (shifted_valid[0]) begin
       entry[0] <= shifted[0];
+    end else if (stage_valid) begin
+      entry[0] <= incoming;
     end
     for (int k = 1; k < OUT_DEPTH; k++) begin
       entry[k] <= shifted_valid[k] ? shifted[k] : incoming;
     end
   end
+
+  assign head = beat_t'(entry[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,20 +238,24 @@ module lex_packer #(
       tape_err_valid <= 1'b0;
       tape_err_class <= '0;
     end else begin
-      tape_done <= transfer && entry[0].last;
-      tape_err_valid <= transfer && entry[0].last && entry[0].err;
-      tape_err_class <= entry[0].err_class;
+      tape_done <= transfer && head.last;
+      tape_err_valid <= transfer && head.last && head.err;
+      tape_err_class <= head.err_class;
     end
   end
 
   assign m_axis_tvalid = entry_valid[0];
-  assign m_axis_tdata = entry[0].data;
-  assign m_axis_tlast = entry[0].last;
-  assign m_axis_tuser = entry[0].tag;
+  assign m_axis_tdata = head.data;
+  assign m_axis_tlast = head.last;
+  assign m_axis_tuser = head.tag;
+
+  logic [3:0] head_keep;
+
+  assign head_keep = head.keep;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      m_axis_tkeep[8*b +: 8] = {8{entry[0].keep[b]}};
+      m_axis_tkeep[8*b +: 8] = {8{head_keep[b]}};
     end
   end
 

@@ -402,7 +402,7 @@ module lex_regs #(
 
   assign ahb_hrdata = (data_valid && !data_write) ? read_data : '0;
 
-  // core side: configuration capture, applied whole
+  // configuration capture, applied whole
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       cfg_ack <= 1'b0;

@@ -9,9 +9,9 @@ module lex_reorder #(
   output logic [lex_pkg::BANKS-1:0]               bist_fail,
 
   input  logic [lex_pkg::BANKS-1:0]               wr_valid,
-  input  logic [lex_pkg::BANKS-1:0][N_LANES-1:0]  wr_grant,
-  input  logic [lex_pkg::BANKS-1:0][lex_pkg::TOKEN_W-1:0]         wr_data,
-  output logic [N_LANES-1:0][1:0]                 lane_bank,
+  input  logic [lex_pkg::BANKS*N_LANES-1:0]       wr_grant,
+  input  logic [lex_pkg::BANKS*lex_pkg::TOKEN_W-1:0] wr_data,
+  output logic [2*N_LANES-1:0]                    lane_bank,
   output logic [N_LANES-1:0]                      lane_alloc_ok,
   input  logic [N_LANES-1:0]                      stage_valid,
   input  logic [N_LANES-1:0]                      tok_valid,
@@ -39,7 +39,7 @@ module lex_reorder #(
   output logic                                    rd_row_end,
   output logic                                    rd_row_cut,
   output logic [1:0]                              rd_row_count,
-  output logic [lex_pkg::BANKS-1:0][lex_pkg::TOKEN_W-1:0]         rd_data,
+  output logic [lex_pkg::BANKS*lex_pkg::TOKEN_W-1:0] rd_data,
 
   output logic [N_LANES-1:0]                      row_starved,
   output logic                                    oldest_drained,
@@ -83,7 +83,7 @@ module lex_reorder #(
   logic [7:0]           unended [N_LANES];
   logic [7:0]           ended_unpacked [N_LANES];
 
-  // counters step by one from values made ahead, so a late grant only drives the select
+  // counter step
   function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
     if (up && !down) begin
       return value + 8'd1;
@@ -99,7 +99,7 @@ module lex_reorder #(
   logic [N_LANES-1:0]   granted_last;
   logic [N_LANES-1:0]   last_q;
   logic [BANKS-1:0]     wr_last;
-  logic [BANKS-1:0][ROW_W-1:0] waddr;
+  logic [ROW_W-1:0]     waddr [BANKS];
   logic [N_LANES-1:0]   oldest_writer;
   logic [ROW_W-1:0]     rd_row;
   logic [ROW_W-1:0]     refill_row;
@@ -112,9 +112,9 @@ module lex_reorder #(
     granted = '0;
     granted_last = '0;
     for (int b = 0; b < BANKS; b++) begin
-      wr_last[b] = wr_data[b][56 + lex_pkg::FLAG_LAST];
-      granted = granted | wr_grant[b];
-      granted_last = granted_last | (wr_grant[b] & {N_LANES{wr_last[b]}});
+      wr_last[b] = wr_data[b*TOKEN_W + 56 + lex_pkg::FLAG_LAST];
+      granted = granted | wr_grant[b*N_LANES +: N_LANES];
+      granted_last = granted_last | (wr_grant[b*N_LANES +: N_LANES] & {N_LANES{wr_last[b]}});
     end
   end
 
@@ -135,7 +135,7 @@ module lex_reorder #(
   always_comb begin
     for (int i = 0; i < N_LANES; i++) begin
       lane_alloc_ok[i] = candidate_valid && (plenty || oldest_writer[i]);
-      lane_bank[i] = pos[i];
+      lane_bank[2*i +: 2] = pos[i];
     end
   end
 
@@ -172,7 +172,7 @@ module lex_reorder #(
   assign refill_row = {group_index, bit_index};
   assign refill_valid = |group_any;
 
-  // two-entry queue of free rows; it is refilled from registered state only, so the grant just shifts it
+  // two-entry queue of free rows, refilled from registered state only so that a grant just shifts it
   assign refill = refill_valid && !(candidate_valid && spare_valid);
 
   // the count lags a cycle, and the grant only selects among precomputed flags, to keep it off the arbiter path
@@ -285,7 +285,7 @@ module lex_reorder #(
     alloc_tail = '0;
     alloc_chained = 1'b0;
     for (int i = 0; i < N_LANES; i++) begin
-      if (wr_grant[0][i]) begin
+      if (wr_grant[i]) begin
         alloc_tail = cur_row[i];
         alloc_chained = filled[i] || (pos[i] != 2'd0);
       end
@@ -375,11 +375,11 @@ module lex_reorder #(
           tape_started[i] <= !granted_last[i];
         end
 
-        if (wr_grant[0][i]) begin
+        if (wr_grant[i]) begin
           cur_row[i] <= candidate;
         end
 
-        if (wr_grant[0][i] && (empty_chain || (read_here && (head_row[i] == cur_row[i])))) begin
+        if (wr_grant[i] && (empty_chain || (read_here && (head_row[i] == cur_row[i])))) begin
           head_row[i] <= candidate;
         end else if (read_here) begin
           head_row[i] <= rd_next;
@@ -414,19 +414,18 @@ module lex_reorder #(
     for (int b = 1; b < BANKS; b++) begin
       waddr[b] = '0;
       for (int i = 0; i < N_LANES; i++) begin
-        waddr[b] = waddr[b] | (cur_row[i] & {ROW_W{wr_grant[b][i]}});
+        waddr[b] = waddr[b] | (cur_row[i] & {ROW_W{wr_grant[b*N_LANES + i]}});
       end
     end
   end
 
   // banks are written from a register, and a read of the row held there takes the data from it and leaves that bank idle
-  logic [BANKS-1:0]                 wen_q;
-  logic [BANKS-1:0][ROW_W-1:0]      waddr_q;
-  logic [BANKS-1:0][TOKEN_W-1:0]    wdata_q;
-  logic [BANKS-1:0]                 forward;
-  logic [BANKS-1:0]                 forward_q;
-  logic [BANKS-1:0][TOKEN_W-1:0]    forward_data;
-  logic [BANKS-1:0][TOKEN_W-1:0]    bank_rdata;
+  logic [BANKS-1:0]         wen_q;
+  logic [BANKS-1:0]         forward;
+  logic [BANKS-1:0]         forward_q;
+  logic [BANKS*ROW_W-1:0]   waddr_q;
+  logic [BANKS*TOKEN_W-1:0] wdata_q;
+  logic [BANKS*TOKEN_W-1:0] forward_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,29 +438,33 @@ module lex_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    waddr_q <= waddr;
+    for (int b = 0; b < BANKS; b++) begin
+      waddr_q[b*ROW_W +: ROW_W] <= waddr[b];
+    end
     wdata_q <= wr_data;
     forward_data <= wdata_q;
   end
 
   for (genvar j = 0; j < BANKS; j++) begin : g_bank
-    assign forward[j] = wen_q[j] && (waddr_q[j] == rd_row);
+    logic [TOKEN_W-1:0] bank_rdata;
+
+    assign forward[j] = wen_q[j] && (waddr_q[j*ROW_W +: ROW_W] == rd_row);
 
     lex_tape_ram u_bank (
       .clk(clk),
       .rst_n(rst_n),
       .scan_mode(scan_mode),
       .wen(wen_q[j]),
-      .waddr(waddr_q[j]),
-      .wdata(wdata_q[j]),
+      .waddr(waddr_q[j*ROW_W +: ROW_W]),
+      .wdata(wdata_q[j*TOKEN_W +: TOKEN_W]),
       .ren(rd_issue && !forward[j]),
       .raddr(rd_row),
-      .rdata(bank_rdata[j]),
+      .rdata(bank_rdata),
       .bist_cmd(bist_cmd),
       .bist_fail(bist_fail[j])
     );
 
-    assign rd_data[j] = forward_q[j] ? forward_data[j] : bank_rdata[j];
+    assign rd_data[j*TOKEN_W +: TOKEN_W] = forward_q[j] ? forward_data[j*TOKEN_W +: TOKEN_W] : bank_rdata;
   end
 
   // status toward the distributor

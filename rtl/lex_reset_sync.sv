@@ -10,7 +10,7 @@ module lex_reset_sync (
   logic second_stage;
   logic logic_stage;
 
-  // the only asynchronous-reset flops in the design; kept out of the scan chains
+  // the only asynchronous-reset flops, kept out of the scan chains
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       first_stage <= 1'b0;

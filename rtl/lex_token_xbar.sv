@@ -6,16 +6,16 @@ module lex_token_xbar #(
   input  logic                                             scan_en,
 
   input  logic [N_LANES-1:0]                               tok_valid,
-  input  logic [N_LANES-1:0][lex_pkg::TOKEN_W-1:0]         tok_data,
+  input  logic [N_LANES*lex_pkg::TOKEN_W-1:0]              tok_data,
   output logic [N_LANES-1:0]                               tok_ready,
 
   input  logic [N_LANES-1:0]                               flush,
-  input  logic [N_LANES-1:0][1:0]                          lane_bank,
+  input  logic [2*N_LANES-1:0]                             lane_bank,
   input  logic [N_LANES-1:0]                               lane_alloc_ok,
 
   output logic [lex_pkg::BANKS-1:0]                        wr_valid,
-  output logic [lex_pkg::BANKS-1:0][N_LANES-1:0]           wr_grant,
-  output logic [lex_pkg::BANKS-1:0][lex_pkg::TOKEN_W-1:0]  wr_data,
+  output logic [lex_pkg::BANKS*N_LANES-1:0]                wr_grant,
+  output logic [lex_pkg::BANKS*lex_pkg::TOKEN_W-1:0]       wr_data,
   output logic [N_LANES-1:0]                               stage_valid,
   output logic                                             empty
 );
@@ -29,7 +29,7 @@ module lex_token_xbar #(
   localparam logic [PTR_W-1:0] LAST_SLOT = PTR_W'(DEPTH - 1);
 
   logic [N_LANES-1:0]              head_valid;
-  logic [N_LANES-1:0][TOKEN_W-1:0] head_data;
+  logic [TOKEN_W-1:0]              head_data [N_LANES];
   logic [N_LANES-1:0]              push;
   logic [N_LANES-1:0]              pop;
   logic [TOKEN_W-1:0]              slot [N_LANES][DEPTH];
@@ -42,7 +42,7 @@ module lex_token_xbar #(
   always_comb begin
     pop = '0;
     for (int b = 0; b < BANKS; b++) begin
-      pop = pop | wr_grant[b];
+      pop = pop | wr_grant[b*N_LANES +: N_LANES];
     end
   end
 
@@ -97,7 +97,7 @@ module lex_token_xbar #(
       );
 
       always_ff @(posedge slot_clk) begin
-        stored <= tok_data[i];
+        stored <= tok_data[i*TOKEN_W +: TOKEN_W];
       end
 
       assign slot[i][k] = stored;
@@ -105,8 +105,7 @@ module lex_token_xbar #(
   end
 
   // one arbiter per bank
-  logic [BANKS-1:0][N_LANES-1:0] request;
-  logic [N_LANES-1:0]            stage_full;
+  logic [N_LANES-1:0] stage_full;
 
   always_comb begin
     for (int i = 0; i < N_LANES; i++) begin
@@ -114,33 +113,37 @@ module lex_token_xbar #(
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
+    logic [N_LANES-1:0] request;
+    logic [N_LANES-1:0] grant;
+    logic [TOKEN_W-1:0] data;
+
+    always_comb begin
       for (int i = 0; i < N_LANES; i++) begin
-        request[b][i] = head_valid[i] && !flush[i] && (lane_bank[i] == 2'(b)) && ((b != 0) || lane_alloc_ok[i]);
+        request[i] = head_valid[i] && !flush[i] && (lane_bank[2*i +: 2] == 2'(b)) && ((b != 0) || lane_alloc_ok[i]);
       end
     end
-  end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     lex_rr_arbiter #(
       .N(N_LANES)
     ) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
-      .request(request[b]),
+      .request(request),
       .urgent(stage_full),
-      .grant(wr_grant[b])
+      .grant(grant)
     );
 
     always_comb begin
-      wr_data[b] = '0;
+      data = '0;
       for (int i = 0; i < N_LANES; i++) begin
-        wr_data[b] = wr_data[b] | (head_data[i] & {TOKEN_W{wr_grant[b][i]}});
+        data = data | (head_data[i] & {TOKEN_W{grant[i]}});
       end
     end
 
-    assign wr_valid[b] = |wr_grant[b];
+    assign wr_grant[b*N_LANES +: N_LANES] = grant;
+    assign wr_data[b*TOKEN_W +: TOKEN_W] = data;
+    assign wr_valid[b] = |grant;
   end
 
   assign stage_valid = head_valid;

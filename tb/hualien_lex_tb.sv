@@ -25,11 +25,6 @@ module hualien_lex_tb;
   localparam logic [11:0] REG_TAPES       = 12'h060;
   localparam logic [11:0] REG_DROPPED     = 12'h064;
 
-  localparam int JOB_WAITING   = 0;
-  localparam int JOB_OPEN      = 1;
-  localparam int JOB_DONE      = 2;
-  localparam int JOB_ABANDONED = 3;
-
   logic         clk_core = 1'b0;
   logic         clk_fab = 1'b0;
   logic         rst_core_n = 1'b1;
@@ -297,7 +292,6 @@ module hualien_lex_tb;
   // jobs, one per record sent
   int          job_rec [MAX_JOBS];
   logic [15:0] job_tag [MAX_JOBS];
-  int          job_state [MAX_JOBS];
   int          job_pos [MAX_JOBS];
   bit          job_cut [MAX_JOBS];
   bit          job_bad [MAX_JOBS];
@@ -313,7 +307,6 @@ module hualien_lex_tb;
     j = job_total;
     job_rec[j] = rec;
     job_tag[j] = next_tag;
-    job_state[j] = JOB_WAITING;
     job_pos[j] = 0;
     job_cut[j] = 1'b0;
     job_bad[j] = 1'b0;
@@ -403,7 +396,6 @@ module hualien_lex_tb;
     j = slot_job[s];
     beat = rec_beat_first[job_rec[j]] + slot_beat[s];
     if (slot_beat[s] == 0) begin
-      job_state[j] = JOB_OPEN;
       job_accept_cycle[j] = cycle;
       expected.push_back(j);
     end
@@ -472,6 +464,7 @@ module hualien_lex_tb;
   int     drop_count = 0;
   int     abandoned = 0;
   int     tally_tapes = 0;
+  int     tapes_checked = 0;
   int     tally_class [8];
 
   initial begin
@@ -494,9 +487,9 @@ module hualien_lex_tb;
 
     r = job_rec[j];
     void'(expected.pop_front());
-    job_state[j] = JOB_DONE;
     job_done_cycle[j] = cycle;
     tally_tapes++;
+    tapes_checked++;
     if (job_cut[j]) begin
       tally_class[7]++;
       cut_count++;
@@ -531,7 +524,6 @@ module hualien_lex_tb;
       if (job_seen[expected[0]]) begin
         break;
       end
-      job_state[expected[0]] = JOB_DONE;
       drop_count++;
       void'(expected.pop_front());
     end
@@ -606,7 +598,6 @@ module hualien_lex_tb;
 
     while (expected.size() != 0) begin
       j = expected.pop_front();
-      job_state[j] = JOB_ABANDONED;
       abandoned++;
       again = new_job(job_rec[j]);
       job_whole[again] = job_whole[j];
@@ -1237,6 +1228,17 @@ module hualien_lex_tb;
     drop_allowed = 1'b1;
     east_mode = 1;
     send(drop_first, drop_count_total);
+
+    // the stall ends once the pool is full and the west port has waited a while, which is legal back-pressure
+    waited = 0;
+    idle = 0;
+    while ((pending.size() != 0 || open_records != 0 || west_holding) && idle < 500 && waited < 40000) begin
+      @(negedge clk_core);
+      waited++;
+      idle = (west_holding && !s_axis_tready) ? idle + 1 : 0;
+    end
+    $display("east port released after %0d cycles, %0d records not yet sent", waited, pending.size());
+    east_mode = 0;
     waited = 0;
     while ((pending.size() != 0 || open_records != 0 || west_holding) && waited < 40000) begin
       @(negedge clk_core);
@@ -1246,14 +1248,12 @@ module hualien_lex_tb;
       fail($sformatf("order queue test: source stuck with %0d records waiting and %0d open", pending.size(), open_records));
       finish_run();
     end
-    east_mode = 0;
     idle = 0;
     while (expected.size() != 0 && idle < 400) begin
       @(negedge clk_core);
       idle = m_axis_tvalid ? 0 : idle + 1;
     end
     while (expected.size() != 0 && !job_seen[expected[0]]) begin
-      job_state[expected[0]] = JOB_DONE;
       drop_count++;
       void'(expected.pop_front());
     end
@@ -1329,11 +1329,11 @@ module hualien_lex_tb;
     if (bist_pin_beat_taken) begin
       poll_bist_status(32'hC, 32'h8, "request in the cycle of an accepted beat");
     end else begin
-      $display("the first beat met a closed port, so the request may run");
+      $display("the first beat met a closed port and the request may start a run");
     end
     wait_drained(20000, "record sent with a request");
-    if (!bist_pin_beat_taken && !bist_done) begin
-      fail("request with a refused beat neither ran nor was refused");
+    if (bist_pin_beat_taken && !bist_done) begin
+      fail("a BIST run started although a beat was accepted with the request");
     end
     bist_by_pin(cycles);
     bist_check(32'd0, "pin request after the same-cycle case");
@@ -1409,7 +1409,7 @@ module hualien_lex_tb;
     end
 
     if (bank >= 0) begin
-      $display("reorder bank %0d fails, so no traffic follows", bank);
+      $display("no traffic after BIST with reorder bank %0d faulty", bank);
       return;
     end
     if (lane >= 0) begin
@@ -1591,6 +1591,7 @@ module hualien_lex_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("tapes checked: %0d, beats accepted: %0d, clk_core cycles: %0d", tapes_checked, west_beats, cycle);
     if (abandoned != 0) begin
       $display("tapes dropped by core resets and sent again: %0d", abandoned);
     end

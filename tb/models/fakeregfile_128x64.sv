@@ -18,8 +18,8 @@ module fakeregfile_128x64 (
     if (text.len() == 0) begin
       return 1'b0;
     end
-    for (int i = 0; i + text.len() <= path.len(); i++) begin
-      if (path.substr(i, i + text.len() - 1) == text) begin
+    for (int pos = 0; pos + text.len() <= path.len(); pos++) begin
+      if (path.substr(pos, pos + text.len() - 1) == text) begin
         return 1'b1;
       end
     end
