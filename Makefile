@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final ci ci-place check-place check-floorplan check-vt report-timing
+.PHONY: FORCE synth floorplan place cts route final ci ci-place check-place check-floorplan check-vt report-timing congestion images
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
 # exceptions and port delays can change without a new netlist.
@@ -128,3 +128,10 @@ report-timing:
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_modes.tcl) CHECK_ODB=$(STAGE).odb CHECK_MODE=$$mode \
 	    CHECK_SDC=$(abspath flow/constraints/hualien_lex_$$mode.sdc) RUN_LOG_NAME_STEM=report_timing_$(STAGE)_$$mode; \
 	done
+
+congestion:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/congestion.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=congestion_$(STAGE)
+
+images:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \
+	  RUN_LOG_NAME_STEM=images_$(STAGE) OPENROAD_CMD="openroad -gui"

@@ -223,7 +223,7 @@ if {$routed && [file exists $congestion]} {
   if {$overflow} { fail "$overflow global-route overflow markers in the middle band" }
   lappend notes "middle band [format %.1f [um [expr {$band_top - $band_bottom}]]] um tall, $overflow overflow markers"
 } elseif {$routed} {
-  fail "routed, but no congestion report at $congestion"
+  lappend notes "global route wrote no congestion report, which it does only on overflow"
 } else {
   lappend notes "not global-routed, so the middle band overflow was not checked"
 }

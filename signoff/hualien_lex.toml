@@ -4,10 +4,11 @@ patience = 4
 
 [vars]
 results = "build/flow/results/asap7/hualien_lex/base"
+stage = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
 # sram models with the kit's pins
@@ -46,3 +47,31 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func", "bist"]
+reason = "each reset pin reaches only the two flops of its own reset synchronizer, which assert at once and release on the second edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.snap_req", "u_regs.snap_ack", "u_regs.bist_start_req", "u_regs.bist_ack", "u_regs.core_alive"]
+reason = "request and acknowledge levels of the configuration, snapshot and BIST start handshakes, and the core alive level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*", "u_regs.snap_*"]
+reason = "configuration and snapshot words are held stable from the request until the acknowledge and are captured only on the synchronized request or acknowledge"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latch where the scan chain passes from clk_fab flops to clk_core flops"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_hmastlock"]
+reason = "AHB-Lite attributes that a register slave without bursts, protection or locking does not need"

@@ -4,10 +4,15 @@
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
   if {![[$inst getMaster] isBlock]} continue
-  lappend ::macro_clock_pins [list [$inst getName] [$iterm getMTerm] [[$iterm getNet] getName]]
-  $iterm disconnect
+  set clock_net [[sta::sta_to_db_pin $pin] getNet]
+
+  # a 1R1W bank reports one clock pin, and its other clock pin shares the net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne $clock_net} continue
+    lappend ::macro_clock_pins [list [$inst getName] [$iterm getMTerm] [$clock_net getName]]
+    $iterm disconnect
+  }
 }
 utl::report "cts: [llength $::macro_clock_pins] macro clock pins set aside"

@@ -128,12 +128,19 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach index $chain_order {
   set chain [dict get $members $index]
+  # the input pin drives nothing in the netlist, so it gets its port buffer here, which hold repair can then use
   set input_pin [dict get $scan_inputs $index]
-  set shift_net [$input_pin getNet]
-  if {$shift_net eq "NULL"} {
-    set shift_net [odb::dbNet_create $block [$input_pin getName]]
-    $input_pin connect $shift_net
+  set pin_net [$input_pin getNet]
+  if {$pin_net eq "NULL"} {
+    set pin_net [odb::dbNet_create $block [$input_pin getName]]
+    $input_pin connect $pin_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${index}_buffer"]
+  [$buffer findITerm A] connect $pin_net
+  set shift_net [output_net $buffer Y]
+  lassign [pin_centre $input_pin] x y
+  $buffer setLocation $x [expr {$y + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
   set elements [list [$input_pin getName]]
 
   # a latch on clk_fab, open while it is low, holds the last clk_fab bit for half a cycle, so the first clk_core
