@@ -85,16 +85,15 @@ module lex_regs #(
   logic                 word_known;
   logic                 word_core;
   logic                 addr_error;
-  logic                 data_valid;
+  logic                 checked_write;
   logic                 data_write;
+  logic                 data_check;
   logic [4:0]           data_word;
-  logic                 data_error;
-  logic                 depth_check;
-  logic                 bist_check;
   logic                 error_first;
-  logic                 error_second;
-  logic                 depth_bad;
+  logic                 write_bad;
   logic                 write_done;
+  logic                 apply_done;
+  logic                 cfg_acked;
   logic [31:0]          read_data;
 
   // core side state
@@ -205,42 +204,59 @@ module lex_regs #(
 
   assign addr_error = !word_known || (ahb_haddr[11:7] != '0) || (ahb_haddr[1:0] != 2'b00) || (ahb_hsize != 3'b010) || (word_core && !core_answering);
 
-  // a bad write word can only be seen in the data phase, so that error leaves combinationally from ahb_hwdata
-  assign depth_bad = (ahb_hwdata[8] == (ahb_hwdata[7:0] != '0));
-  assign data_error = (depth_check && depth_bad) || (bist_check && ahb_hwdata[1]);
-  assign write_done = data_valid && data_write && !data_error;
+  // writes that can be refused wait one cycle, so that the ahb_hwdata check ends in a flop and not at ahb_hresp
+  // CTRL waits only while the core is not answering, the one case in which BIST_START gets ERROR
+  assign checked_write = ahb_hwrite && ((word == WORD_LANE_ENABLE) || (word == WORD_DEPTH_LIMIT) || ((word == WORD_CTRL) && !core_answering));
+
+  // data phase check
+  always_comb begin
+    case (data_word)
+      WORD_LANE_ENABLE: begin
+        write_bad = (ahb_hwdata[N_LANES-1:0] == '0);
+      end
+      WORD_DEPTH_LIMIT: begin
+        write_bad = (ahb_hwdata[8] == (ahb_hwdata[7:0] != '0));
+      end
+      default: begin
+        write_bad = ahb_hwdata[1];
+      end
+    endcase
+  end
+
+  assign write_done = data_write || (data_check && !write_bad);
+  assign apply_done = write_done && (data_word == WORD_CTRL) && ahb_hwdata[0];
 
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
-      data_valid <= 1'b0;
       data_write <= 1'b0;
+      data_check <= 1'b0;
       data_word <= '0;
-      depth_check <= 1'b0;
-      bist_check <= 1'b0;
       error_first <= 1'b0;
-      error_second <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+    end else if (data_check) begin
+      data_check <= 1'b0;
+      error_first <= write_bad;
+      ahb_hreadyout <= !write_bad;
+      ahb_hresp <= write_bad;
+    end else if (error_first) begin
+      error_first <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+    end else if (ahb_hready) begin
+      data_write <= take && !addr_error && ahb_hwrite && !checked_write;
+      data_check <= take && !addr_error && checked_write;
+      data_word <= word;
+      error_first <= take && addr_error;
+      ahb_hreadyout <= !(take && (addr_error || checked_write));
+      ahb_hresp <= take && addr_error;
+      ahb_hrdata <= (take && !addr_error && !ahb_hwrite) ? read_data : '0;
     end else begin
-      error_second <= error_first || data_error;
-      if (data_error) begin
-        data_valid <= 1'b0;
-        depth_check <= 1'b0;
-        bist_check <= 1'b0;
-        error_first <= 1'b0;
-      end else if (ahb_hready) begin
-        data_valid <= take && !addr_error;
-        data_write <= ahb_hwrite;
-        data_word <= word;
-        depth_check <= take && !addr_error && ahb_hwrite && (word == WORD_DEPTH_LIMIT);
-        bist_check <= take && !addr_error && ahb_hwrite && (word == WORD_CTRL) && !core_answering;
-        error_first <= take && addr_error;
-      end else begin
-        error_first <= 1'b0;
-      end
+      data_write <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
     end
   end
-
-  assign ahb_hreadyout = !error_first && !data_error;
-  assign ahb_hresp = error_first || error_second || data_error;
 
   // configuration registers
   always_ff @(posedge clk_fab) begin
@@ -256,7 +272,7 @@ module lex_regs #(
       if (write_done && (data_word == WORD_DEPTH_LIMIT)) begin
         depth_limit <= ahb_hwdata[8:0];
       end
-      if (write_done && (data_word == WORD_CTRL) && ahb_hwdata[0]) begin
+      if (apply_done) begin
         valid_flag <= 1'b1;
       end
       if (write_done && (data_word == WORD_CTRL) && ahb_hwdata[1]) begin
@@ -274,7 +290,7 @@ module lex_regs #(
       cfg_pending <= 1'b1;
       cfg_req <= 1'b0;
     end else begin
-      if ((write_done && (data_word == WORD_CTRL) && ahb_hwdata[0]) || !core_ready_sync) begin
+      if (apply_done || !core_ready_sync) begin
         cfg_pending <= 1'b1;
       end else if (cfg_state == C_LOAD) begin
         cfg_pending <= 1'b0;
@@ -361,16 +377,19 @@ module lex_regs #(
     end
   end
 
-  // read data
+  // read data, taken in the address phase
+  // a CTRL write completing at the same edge is folded into STATUS, so a read right after APPLY sees it
+  assign cfg_acked = (cfg_state == C_IDLE) && !cfg_pending && core_ready_sync;
+
   always_comb begin
     read_data = '0;
-    case (data_word)
+    case (word)
       WORD_ID: begin
         read_data = ID_VALUE;
       end
       WORD_STATUS: begin
-        read_data[0] = valid_flag;
-        read_data[1] = (cfg_state == C_IDLE) && !cfg_pending && core_ready_sync;
+        read_data[0] = valid_flag || apply_done;
+        read_data[1] = cfg_acked && !apply_done;
         read_data[2] = core_answering;
         read_data[8 +: COUNT_W] = core_answering ? copy_enabled : '0;
       end
@@ -393,14 +412,12 @@ module lex_regs #(
         read_data = copy_dropped;
       end
       default: begin
-        if (data_word[4:3] == 2'b10) begin
-          read_data = copy_err_count[data_word[2:0]];
+        if (word[4:3] == 2'b10) begin
+          read_data = copy_err_count[word[2:0]];
         end
       end
     endcase
   end
-
-  assign ahb_hrdata = (data_valid && !data_write) ? read_data : '0;
 
   // configuration capture, applied whole
   always_ff @(posedge clk_core) begin
