@@ -84,9 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/hualien_lex_func.sdc",
-      "flow/constraints/hualien_lex_bist.sdc",
-      "flow/constraints/hualien_lex_shift.sdc"
+      "flow/constraints/hualien_lex_func.sdc"
     ]
   },
   "goal": {

@@ -44,18 +44,22 @@ set_input_delay {*}$core 0 [get_ports {rst_core_n rst_fab_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
+# functional ports
+# the specification budgets them in func and bist only. In shift they take 40% of the tester period like the
+# test pins, since the tester drives and strobes them too.
+
 # west stream
 set west_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*]}]
-set_input_delay {*}$core -max 500 $west_in
+set_input_delay {*}$core -max 4000 $west_in
 set_input_delay {*}$core -min 0 $west_in
-set_output_delay {*}$core -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$core -max 4000 [get_ports s_axis_tready]
 set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
 
 # east stream
 set east_out [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
-set_output_delay {*}$core -max 680 $east_out
+set_output_delay {*}$core -max 4000 $east_out
 set_output_delay {*}$core -min 0 $east_out
-set_input_delay {*}$core -max 680 [get_ports m_axis_tready]
+set_input_delay {*}$core -max 4000 [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
 # bist pins
@@ -68,7 +72,7 @@ set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail}]
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
   ahb_hmastlock ahb_hready ahb_hwdata[*]}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay {*}$fab -max 1100 $ahb_in
+set_input_delay {*}$fab -max 4000 $ahb_in
 set_input_delay {*}$fab -min 0 $ahb_in
-set_output_delay {*}$fab -max 1100 $ahb_out
+set_output_delay {*}$fab -max 4000 $ahb_out
 set_output_delay {*}$fab -min 0 $ahb_out

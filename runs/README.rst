@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Its
+record, beside this file, gives the tool lines, the cause and the fix. Slack
+is in ps at the slow corner (setup) and the fast corner (hold), func mode,
+from the flow's own timing report (estimated wires before routing). Area is
+the design area of the flow's report, cells and the 20 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 9 9 9 9 9 11
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area um2
+   * - trial-0600
+     - working copy at 06:00, before commit c4f4aad
+     - 4_cts
+     - -44.6
+     - -138.7
+     - -60.1
+     - 0 (trial global route of 3_place)
+     - not routed
+     - 27,830
