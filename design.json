@@ -71,7 +71,7 @@
       "+test=cut",
       "+test=lanes",
       "+test=bist_busy",
-      "+test=resets"
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,14 +4,20 @@ Hualien-LEX design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it by hand and recomputing its budgets.
 Findings R1 to R9 come from the first review and S1 to S6 from a second one.
-Each finding was shown with a failing case, and the plan was changed for every
-one. The covering test is a testbench run (named by its plusarg), a flow run
-or the Murphi model. None of them has been run yet, so every entry reads
-planned.
+M1 to M5 are counterexamples that the Murphi models of the reorder protocol
+found in the cut rule (Reorder protocol models, section Findings). Each
+finding was shown with a failing case, and the plan was changed for every
+one.
+
+The last column names the testbench run (by its plusarg), the flow run or
+the model that covers the finding, and its result. Testbench runs marked
+pass passed on the RTL with the register file's wait states, before the
+corrected cut rule of M1 to M5 was finished. They are repeated once it is
+in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 33 8 30 24
 
    * - id
      - failing case
@@ -27,16 +33,17 @@ planned.
      - One pool of 128 rows with a free-row list, row links and two rows
        kept for the oldest record. A record is cut only in the one case
        that would otherwise deadlock, and never the oldest.
-     - test=cut, test=backpressure, make model (planned)
+     - test=cut and test=backpressure, pass. Murphi message model, pass.
    * - R2
      - A lane is disabled in mid-traffic, the next new record finds no
        free enabled lane, and the west port never reopens.
      - high
      - The source keeps at most as many records open as there are enabled
        lanes and changes enables only while idle. A disabled lane finishes
-       its record, STATUS reports the enabled lanes, and a record with no
-       lane gets a one-token ERROR OVERFLOW tape instead of a hang.
-     - test=lanes (planned)
+       its record, STATUS reports the enabled lanes, a write of 0 to
+       LANE_ENABLE is refused, and a record with no lane gets a one-token
+       ERROR OVERFLOW tape instead of a hang.
+     - test=lanes, pass.
    * - R3
      - BIST started while the packer holds an east beat withdraws
        m_axis_tvalid before the handshake and overwrites live stacks and
@@ -44,7 +51,7 @@ planned.
      - high
      - A start is accepted only while the data path is empty and is
        otherwise refused and shown in BIST_STATUS.REFUSED.
-     - test=bist_busy (planned)
+     - test=bist_busy, pass.
    * - R4
      - After rst_fab_n alone, the register file shows reset values while
        the core still uses the old lane enables and depth limit, and a
@@ -53,7 +60,7 @@ planned.
      - The register file owns the configuration, every reset of either
        domain ends with a transfer, the west port waits for the
        acknowledgement, and the core never applies a torn transfer.
-     - test=resets (planned)
+     - test=resets, pass.
    * - R5
      - rst_core_n in mid-traffic takes a beat at its first edge and loses
        it, and the rest of the open record then starts a second tape for
@@ -62,7 +69,7 @@ planned.
      - The port handshake flops are cleared before the logic behind them,
        and the source and the tape writer restart at a record boundary
        after rst_core_n.
-     - test=resets (planned)
+     - test=resets, pass.
    * - R6
      - A bench with whole-beat records reports 16 bytes per cycle, while
        unpadded records of 96 to 160 bytes give 15.1.
@@ -70,7 +77,8 @@ planned.
      - The rated figure assumes records padded with spaces to whole beats,
        and the beat rate on unpadded records is reported as well. The
        target is unchanged.
-     - test=workload, test=unpadded (planned)
+     - test=workload, pass (16.000 bytes per cycle). test=unpadded, pass
+       (1.000 beat and 15.095 bytes per cycle).
    * - R7
      - Four reorder banks in one column need 134.4 um against a core 121
        um tall, and turning them by 90 degrees puts their M4 supply
@@ -78,16 +86,16 @@ planned.
      - medium
      - Two columns of two banks flush with the north and south edges,
        facing the crossbar and packer between them, with the packer's
-       outputs through the 54 um gap.
-     - first placed floorplan and the floorplan check script (planned)
+       outputs through the gap.
+     - Floorplan checks at global placement, pass (run trial-0600).
    * - R8
      - About 1,056 token wires meet a 35 um band with about 900 usable M4
        and M6 tracks, so about 155 wires would run on M2.
      - medium
      - The token buses also use M5 to M7 over their macro row and the lane
        channels, and the band carries mainly the beat bus.
-     - global routing of the first placement, CI check of the band's
-       overflow (planned)
+     - Trial global route, no overflow (run trial-0600). Detailed routing
+       not run yet.
    * - R9
      - At 18 lanes, chains built from whole lane slices of at least 500
        flops put about 1,000 flops on two chains against an average near
@@ -95,8 +103,8 @@ planned.
      - low
      - Chains are stitched by placement and balanced by flop count, and
        may cross lane boundaries.
-     - scan insertion chain report, CI chain check, scan shift simulation
-       (planned)
+     - Scan stitching, 16 chains of 1,543 to 1,544 flops (run trial-0600).
+       Scan shift simulation planned.
    * - S1
      - Under east back-pressure the oldest record has 20 unread complete
        rows, the other lanes fill the pool, and the beat at the west port
@@ -106,7 +114,7 @@ planned.
      - The cut also requires that the packer has read and freed every
        complete row of the oldest record and that no beat of it is in
        flight to its lane.
-     - test=backpressure, make model (planned)
+     - test=backpressure, pass. Murphi message model, pass.
    * - S2
      - With a 32-entry order queue, an 80-byte record interleaved with
        16-byte records fills the queue by cycle 33, and 29 short records
@@ -114,7 +122,7 @@ planned.
      - high
      - The order queue has 128 entries, one per pool row, and the no-loss
        limits are stated in records and rows.
-     - test=cut with short records behind a longer one (planned)
+     - test=cut with short records behind a longer one, pass.
    * - S3
      - The record ``[[1]`` ending on its last byte needs a number, a
        closing and an error token from one byte, one more than the token
@@ -124,16 +132,17 @@ planned.
      - When a record ends with containers open, the ERROR TRUNCATED token
        replaces the closing token of its last byte, in the RTL and the
        reference model, which keeps two tokens per byte.
-     - test=errors (planned)
+     - test=errors, pass.
    * - S4
      - A BIST start and a west beat in the same cycle on an empty data path
        both pass, because s_axis_tready falls only one cycle later, and
        the beat then reaches a stack and reorder banks that the collars
        drive.
      - medium
-     - A request first lowers s_axis_tready, waits until a beat accepted
-       in the request's cycle is visible, and only then starts or refuses.
-     - test=bist_busy, start in the cycle of a west beat (planned)
+     - A request first lowers s_axis_tready for 4 cycles, so that a beat
+       accepted in the request's cycle reaches the empty check, and only
+       then starts or refuses.
+     - test=bist_busy with a request in the cycle of a first beat, pass.
    * - S5
      - rst_core_n falling just before a clock edge pulls s_axis_tready and
        m_axis_tvalid low inside the neighbours' setup window, so a
@@ -143,7 +152,7 @@ planned.
        synchronizer, which clears them at the first clock edge and the
        logic behind them one edge later. The port outputs change only at
        clock edges and are timed as ordinary flop outputs.
-     - test=resets, port timing in every mode (planned)
+     - test=resets, pass. Port timing on the routed design not run yet.
    * - S6
      - After rst_fab_n alone, the automatic transfer copies the reset lane
        enables to the core and reopens the west port, so a lane disabled
@@ -152,10 +161,62 @@ planned.
      - After rst_fab_n the west port stays closed until software has
        written the configuration with CTRL.APPLY and the core has
        acknowledged it. The port never reopens on reset values.
-     - test=resets with a lane disabled before the reset (planned)
+     - test=resets, pass.
+   * - M1
+     - Lane L holds the last tokens of finished record B, waiting for a row
+       at the reserve, and the first beats of record C. The oldest record
+       on another lane is open with all its beats lexed and its complete
+       rows read, so C is cut. Flushing the whole lane loses B's last
+       token, B never ends, and the east port stops for good.
+     - high
+     - A cut removes only the cut record's beats and tokens. B's tape ends
+       normally with LAST, and C's tape is a prefix followed by ERROR
+       OVERFLOW.
+     - Murphi message model, pass. Bench case planned.
+   * - M2
+     - As M1, but the oldest record's last tokens are still in its token
+       FIFO or crossbar stage. C is cut, then those tokens complete a row,
+       the row is read and freed, and C's lane could have gone on.
+     - medium
+     - The cut also requires the oldest record's token FIFO and crossbar
+       stage to be empty.
+     - Murphi message model, pass. Bench case planned.
+   * - M3
+     - C's lane has no credit and its FIFO head waits for a row, but its
+       beat buffer holds the inside of a long string, so the lexer keeps
+       consuming bytes and would return a credit. C is cut all the same.
+     - medium
+     - The cut also requires the waiting beat's lane to have no credit on
+       its way back and no beat on its way to it, with its lexer stopped
+       on a full token FIFO.
+     - Murphi message model, pass. Bench case planned.
+   * - M4
+     - Short records are queued behind a long oldest record under east
+       back-pressure until the order queue is full. The next record is
+       discarded at once although the queue would drain once
+       m_axis_tready rises.
+     - high
+     - A new record that finds the order queue full waits like any blocked
+       beat and is discarded only when the cut rule holds for it.
+     - Murphi message model, pass. The present test=lanes expects
+       discards in this case, and its no-loss check is planned.
+   * - M5
+     - As M1, but one of B's tokens has opened a new row that is still
+       filling when C is cut, and closing the lane's last row ends B's
+       tape early.
+     - high
+     - The cut closes the lane's last row only when that row belongs to
+       the cut record.
+     - Murphi message model, pass. Bench case planned.
+
+The message model checks the corrected rule with no error in 6,754,737
+states. The cycle model is bounded to 12 cycles from reset and reaches no
+cut, so it does not check the timing of the cut rule.
 
 No fault was found in the per-byte loop (closing runs such as ``[[[]]]``,
 ``[[],[]]`` and ``{"a":[1,2]}`` with correct indexes), its budget of about
 850 ps, the broadcast and farthest-lane token paths, the port budgets, the
-latency table or the BIST cycle count. The static IR drop of the power grid
-was not checked, because the strap pitch and width are not yet fixed.
+latency table or the BIST cycle count. The review could not check the static
+IR drop, because the plan then gave no strap pitch or width. The grid is now
+given in the plan (section Power grid), and its drop has not been analysed
+yet.

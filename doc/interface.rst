@@ -266,7 +266,7 @@ BIST and scan
      - 1
      - in
      - clk_core
-     - BIST request, a one-cycle pulse.
+     - BIST request, taken on a change from 0 to 1.
    * - bist_done
      - 1
      - out
@@ -605,27 +605,72 @@ Tapes leave in the order in which the first beats of their records were
 accepted at the west port. A record dropped for lack of an order-queue entry
 has no tape and takes no place in this order.
 
-How the tokens of a cut tape are packed into beats, that is whether the
-OVERFLOW token shares a beat with the last tokens written before the cut or
-takes a beat of its own, is open. This behaviour is not yet specified. A
-checker should compare the token sequence of a cut tape and not its beat
-boundaries.
+In a cut tape the ERROR OVERFLOW token takes the next tape position. When k
+tokens were written before the cut and k mod 4 is not 0, it shares the last
+beat in slot k mod 4, and tkeep covers it. When k mod 4 is 0 (k = 0
+included), it leaves alone in slot 0 of a beat of its own. m_axis_tlast is
+set on the beat that carries it.
 
 Registers
 ---------
 
 The register file answers on the AHB-Lite slave. Registers are 32-bit words
-at word-aligned addresses. Bits not listed read as 0 and ignore writes.
-A read or write of an address not in the table, or a transfer whose
-ahb_hsize is not 2, gets the two-cycle ERROR response defined in the section
-Slave transfer responses of AMBA AHB-Lite. Other transfers complete with OKAY
-and no wait state. A write to a read-only register is ignored and gets OKAY.
+at word-aligned addresses. Bits not listed read as 0 and ignore writes, and
+CTRL bits other than 0 and 1 are ignored. ahb_hreadyout, ahb_hresp and
+ahb_hrdata are driven from flops, and read data is captured when the address
+phase is taken.
 
 Registers marked core in the access column are kept in the clk_core domain.
-A read returns a snapshot that follows the core a few cycles behind. An
-access to one of them gets ERROR while STATUS.CORE_READY is 0. The bound on
-the snapshot delay and on the time from the end of rst_core_n to
-CORE_READY is open. This behaviour is not yet specified.
+A read of one of them returns a value that the core held no more than 40 ns
+(16 clk_fab cycles) before the read.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - transfer
+     - wait states
+     - response
+   * - write to LANE_ENABLE or DEPTH_LIMIT
+     - 1
+     - OKAY, or ERROR for a value that the register refuses
+   * - write to CTRL while STATUS.CORE_READY is 0
+     - 1
+     - OKAY, or ERROR when BIST_START is 1
+   * - write to CTRL while STATUS.CORE_READY is 1
+     - 0
+     - OKAY
+   * - read of a core register while STATUS.CORE_READY is 0
+     - 0
+     - ERROR
+   * - address not in the register map, or ahb_hsize not 2
+     - 0
+     - ERROR
+   * - write to a read-only register
+     - 0
+     - OKAY, no effect
+   * - any other read
+     - 0
+     - OKAY
+   * - any transfer taken just after rst_fab_n (see `rst_fab_n`_)
+     - 0
+     - OKAY, ignored
+
+ERROR is the two-cycle response of the section Slave transfer responses of
+AMBA AHB-Lite. In the wait state ahb_hreadyout is low and ahb_hresp is OKAY,
+so a refused write takes three cycles (wait, ERROR with ahb_hreadyout low,
+ERROR with ahb_hreadyout high). ahb_hwdata must stay valid through the wait
+state, as AMBA AHB-Lite requires. A transfer that gets ERROR changes nothing.
+STATUS.CORE_READY follows rst_core_n through a synchronizer, so a CTRL write
+close to either edge of rst_core_n can be answered as for either value of
+CORE_READY.
+
+A write takes effect at the end of its last data-phase cycle, so a read that
+directly follows it returns the written value. A STATUS read right behind a
+write of CTRL.APPLY shows CFG_VALID = 1 and CFG_ACK = 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -700,27 +745,30 @@ CORE_READY is open. This behaviour is not yet specified.
      - Writing 1 sends LANE_ENABLE and DEPTH_LIMIT to the core as one
        configuration transfer and sets CFG_VALID.
    * - CTRL.BIST_START
-     - Writing 1 requests a BIST run, as a pulse on bist_start does. A
-       write with this bit set gets ERROR while CORE_READY is 0.
+     - Writing 1 requests a BIST run, as bist_start does. A write with
+       this bit set gets ERROR while CORE_READY is 0, and an APPLY bit in
+       the same word is then dropped too.
    * - STATUS.CFG_VALID
      - The register file holds a configuration written by software and
        applied with APPLY. Cleared by rst_fab_n.
    * - STATUS.CFG_ACK
      - The core has acknowledged the last configuration transfer and
-       holds that configuration.
+       holds that configuration. Reads 0 from the cycle after a write of
+       APPLY until the acknowledgement.
    * - STATUS.CORE_READY
      - The clk_core domain is out of reset and answers.
    * - STATUS.ENABLED_LANES
      - Number of enabled lanes in the configuration that the core holds.
-       Its value while the core holds no valid configuration is open.
-       This behaviour is not yet specified.
+       Reads 0 while the core holds no valid configuration and while
+       CORE_READY is 0.
    * - LANE_ENABLE
-     - Bit i enables lane i for new records. Takes effect at the next
-       APPLY.
+     - Bit i enables lane i for new records. A write whose field
+       [N_LANES-1:0] is 0 gets ERROR. Takes effect at the next APPLY.
    * - DEPTH_LIMIT
-     - Deepest legal nesting, 1 to 256. A write of 0 or of more than 256
-       gets ERROR and leaves the register unchanged. Takes effect at the
-       next APPLY.
+     - Deepest legal nesting, 1 to 256. Only the field [8:0] is checked.
+       A write whose field is 0 or 257 to 511 gets ERROR, and bits 31:9
+       are ignored (a write of 0x300 sets 256). Takes effect at the next
+       APPLY.
 
 Writing 1 to both CTRL bits performs both actions.
 
@@ -730,7 +778,9 @@ Configuration
 The register file owns LANE_ENABLE and DEPTH_LIMIT, and the core works on a
 copy. The copy is loaded by a configuration transfer, a request and
 acknowledge handshake across the clocks with the data held stable. The core
-applies a transfer whole and never a mix of an old and a new one.
+applies a transfer whole at one clk_core edge, at which the lane enables,
+the depth limit and the valid flag change together, and never applies a mix
+of an old and a new transfer.
 
 s_axis_tready stays low while the core holds no valid configuration. After
 power-up, and after rst_fab_n, CFG_VALID is 0 and the west port stays
@@ -740,16 +790,30 @@ transfer. STATUS.CFG_ACK shows the acknowledgement. Every reset of either
 domain ends with a configuration transfer, which is described under
 `Resets`_.
 
-A lane enabled by a transfer receives new records from then on. A lane
-disabled by a transfer while it holds an open record finishes that record
-and then receives no new one.
+An APPLY outside a reset does not close the west port. The core keeps its
+valid configuration until the new one is applied. A lane enabled by a
+transfer receives new records from then on. A lane disabled by a transfer
+while it holds an open record finishes that record and then receives no new
+one. Because LANE_ENABLE refuses 0, an applied configuration always enables
+at least one lane.
 
-Whether s_axis_tready falls while a transfer started by APPLY outside a reset
-is in progress is open. This behaviour is not yet specified. A change of
-DEPTH_LIMIT applied while a record is open is outside the rules of the
-source, and which limit the lanes then use for that record is open. This
-behaviour is not yet specified. The outcome of applying LANE_ENABLE = 0 is
-open. This behaviour is not yet specified.
+A lane checks each opening bracket against the depth limit that the core
+holds in that cycle. A change applied while a record is open (which the
+source must avoid) therefore takes effect in that record at the edge at
+which the core applies it.
+
+.. list-table:: Configuration timing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - from, to
+     - at most
+   * - end of the data phase of an APPLY write, core applies it
+     - 6 clk_fab cycles
+   * - APPLY write, STATUS.CFG_ACK = 1
+     - 16 clk_fab cycles
+   * - core holds a valid configuration, s_axis_tready high
+     - 1 clk_core cycle
 
 Throughput and latency
 ----------------------
@@ -775,60 +839,105 @@ The idle latency is counted in clk_core cycles from the edge at which the
 west port accepts the only beat of a 16-byte record to the edge at which the
 east port transfers the beat that holds its last token. It applies with all
 lanes idle, the record oldest and m_axis_tready high. It must not exceed 26
-cycles.
+cycles. The block gives 24 cycles, and 25 when the last byte of the record
+gives two tokens.
 
 Contention
 ----------
 
-The table gives the outcome wherever two requests meet on one resource or a
-rule of the source is broken. The reorder pool holds 128 rows of four tokens.
-Two of the rows are kept for the oldest record. The order queue holds 128
-entries, one for each held record.
+The reorder pool holds 128 rows of four tokens. A record other than the
+oldest takes a new row only while more than two rows are free, and the oldest
+record takes any free row, so two rows are always left for it. A record
+holds a row from the row's first token until the packer has read the row.
+The order queue holds 128 entries, one for each held record.
+
+A lane that cannot get a row stops lexing, and once its beat buffer is full
+its beats wait at the west port. East back-pressure therefore stops the
+oldest record's lane first, then the other lanes as the pool fills, and then
+the west port, and no token is lost. A new record waits at the west port
+while no enabled lane is free or while the order queue is full, and a lane
+is free once the last beat of its record has been sent to it, even while it
+still lexes that record.
+
+Cut rule
+~~~~~~~~
+
+One state remains in which the west port would never move again. The
+oldest record is still open, but its next beat is behind a beat that the
+block cannot take. The block then takes the waiting beat without lexing it.
+It does so only when all of these conditions have held together for 16
+clk_core cycles:
+
+1. The oldest record is open, no beat of it is in its lane or on the way
+   there, and none of its tokens is in its lane's token FIFO or crossbar
+   stage.
+2. No complete row of the oldest record is waiting to be read, and no row
+   is on its way back to the free list.
+3. The lane of the waiting beat has no beat credit, no credit on its way
+   back and no beat on its way to it, and its lexer is stopped because the
+   token FIFO is full and the token at its head needs a row that the
+   reserve denies. For the first beat of a new record, either the order
+   queue is full, or every enabled lane without an open record is stopped
+   in this way (or there is no such lane).
+
+The outcome depends on the waiting beat:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
+
+   * - waiting beat
+     - outcome
+   * - continues a record
+     - The record is cut. Its tape holds the tokens already written to the
+       pool, a prefix of the full tape, followed by ERROR OVERFLOW at
+       offset 0 (packing as in `East stream`_). Only the cut record's beats
+       and tokens are removed from its lane. The tape of an earlier record
+       of the same lane is completed normally, with LAST.
+   * - first beat of a new record, order-queue entry free
+     - The record gets a tape of one ERROR OVERFLOW token.
+   * - first beat of a new record, order queue full
+     - The record is discarded whole. It has no tape, takes no place in the
+       tape order, and DROPPED is incremented once.
+
+In every case the remaining beats of that record are accepted and dropped.
+The oldest record is never cut. The conditions cannot hold while the source
+can still send a beat of the oldest record, so east back-pressure alone
+never cuts or discards a record.
+
+No-loss limits
+~~~~~~~~~~~~~~
+
+While the source keeps to its rules, no record is cut, given a one-token
+tape or discarded as long as both of these hold:
+
+* fewer than 128 records are held, and
+* the records other than the oldest hold at most 124 rows between them.
+
+A record other than the oldest holds one row for every four tokens that it
+has written, rounded up. The row limit follows from the cut rule. A lane is
+denied a row only while at most two rows are free, and under condition 2
+the oldest record holds at most its one incomplete row, so a cut needs the
+other records to hold at least 125 rows.
+
+Other cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - case
      - outcome
-   * - East port stalled
-     - The oldest record's lane waits, the other lanes fill the pool and
-       stop, and then the west port waits. No token is lost and no record
-       is cut.
-   * - Pool full for a lane
-     - A lane that cannot get a row stops lexing. Once its beat buffer is
-       full, beats for it wait at the west port. It continues when rows
-       are freed.
-   * - Deadlock at the west port (cut)
-     - A record is cut only when all of these hold: the oldest record is
-       open and its lane has lexed every beat accepted for it, with no beat
-       of it in flight inside the block, the packer has read and freed
-       every complete row of the oldest record, and the beat waiting at the west
-       port either belongs to another lane that has no beat credit and is
-       stopped for lack of rows, or is the first beat of a new record that
-       finds no enabled lane without an open record. The record of the
-       waiting beat is then cut. Its tape holds the tokens already written
-       to the pool (a prefix of the full tape) followed by ERROR OVERFLOW
-       at offset 0. Its lane becomes free, and its remaining beats are
-       accepted and dropped. The oldest record is never cut.
-   * - New record with no free enabled lane
-     - The beat waits at the west port until an enabled lane without an
-       open record is found, or until the cut condition above holds. In the
-       second case all its beats are accepted and dropped, and it gets a
-       tape of one ERROR OVERFLOW token if an order-queue entry is free.
-       Otherwise it is dropped as in the order-queue case.
-   * - Order queue full
-     - A new record that finds no free order-queue entry is accepted and
-       discarded whole. All its beats are accepted and dropped, no tape is
-       sent, and DROPPED is incremented once.
-   * - No-loss limits
-     - While the source keeps to its rules, no record is dropped as long as
-       fewer than 128 records are held, and no record is cut as long as the
-       records other than the oldest hold at most 124 rows (496 tokens when
-       every row is full). A tape holds one row per four tokens written,
-       rounded up, until the packer has read them.
    * - More records open than enabled lanes
-     - Handled as a new record with no free enabled lane.
+     - The new record waits at the west port until a lane is free or the
+       cut rule applies to it. The tag of a record whose beats are dropped
+       is kept in the entry of an enabled lane without an open record, or
+       else in one of two extra entries, so up to N_LANES + 2 records can
+       be open at once. When no entry is free, the record is not kept, and
+       each of its later beats is taken as the first beat of a new record
+       with the same tag and handled by the same rule. Such a record can
+       leave one ERROR OVERFLOW tape, or one DROPPED count, per beat.
    * - Lane enable or depth limit changed while a record is open
      - See `Configuration`_.
    * - tkeep not allowed by `Beats`_
@@ -878,6 +987,28 @@ behind it is in reset.
        low. Counters and BIST results are kept, because they live in the
        core.
 
+The logic of each domain leaves reset at the third rising edge of its own
+clock after its reset pin rises. The rst_core_n minimum is set by the
+register file, which must see the core reset through a two-flop synchronizer
+(up to three clk_fab edges, 7.5 ns) before the pin rises. After a shorter
+core reset a read can return a counter value from before the reset. The
+register file itself needs one clk_fab cycle of rst_fab_n, and its minimum
+of 8 cycles leaves margin.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - from, to
+     - at most
+   * - rst_core_n rises, STATUS.CORE_READY = 1
+     - 10 clk_fab cycles
+   * - rst_core_n rises, core holds a valid configuration (APPLY written
+       before)
+     - 12 clk_fab cycles
+   * - rst_fab_n rises, core holds no valid configuration
+     - 8 clk_fab cycles
+
 rst_core_n
 ~~~~~~~~~~
 
@@ -898,7 +1029,13 @@ tlast beat had not been transferred by the first edge after rst_core_n fell.
 
 While the core is in reset, core registers and a CTRL write with BIST_START
 get ERROR, and STATUS.CORE_READY reads 0. A CTRL.APPLY written during the
-reset is carried out by the transfer at the end of the reset.
+reset is carried out by the transfer at the end of the reset. A BIST request
+that is on its way to the core when rst_core_n falls starts at most one run,
+and possibly none.
+
+The BIST controller samples bist_start from the third clk_core edge after
+rst_core_n rises. A pulse that ends before that edge is lost, and a pin that
+is already high then counts as a change from 0 to 1.
 
 rst_fab_n
 ~~~~~~~~~
@@ -913,9 +1050,10 @@ time, and the lanes and the east port finish the work they hold.
 
 The master must drive ahb_htrans to IDLE while rst_fab_n is low, and
 ahb_hreadyout is high during the reset, as the Reset section of AMBA
-AHB-Lite requires. The response to a transfer that the master starts in the
-first clk_fab cycles after rst_fab_n rises, before the register file has left
-its internal reset, is open. This behaviour is not yet specified.
+AHB-Lite requires. A transfer whose address phase is taken at one of the
+first three clk_fab edges after rst_fab_n rises is ignored and completes with
+OKAY and no wait state. A read returns 0 and a write changes nothing. A
+transfer whose address phase is taken at a later edge is served normally.
 
 BIST
 ----
@@ -926,23 +1064,29 @@ and ones, then the checkerboards 0101 and 1010). All 20 macros are tested at
 once at the clk_core rate. The reorder banks read on their read port and
 write on their write port.
 
-A run is requested by a one-cycle pulse on bist_start or by a write of 1 to
-CTRL.BIST_START. On a request, s_axis_tready falls at the next rising edge.
-The block then waits until a beat accepted in the cycle of the request would
-be visible, and checks that the data path is empty: no open record, no record
-whose tape is still to be sent, every lane idle, and no beat in the west
-skid register or the east output register. If it is
-empty, the run starts. Otherwise the request is refused, BIST_STATUS.REFUSED
-is set and s_axis_tready is released. A refused request changes no record,
-tape or east beat. The number of cycles for which s_axis_tready is held low
-before a refusal is open. This behaviour is not yet specified.
+A run is requested by a change of bist_start from 0 to 1 or by a write of 1
+to CTRL.BIST_START. A pin held high gives one run. A request that arrives
+while an earlier one is being checked or while a run is in progress is
+ignored.
 
-While a run is in progress, s_axis_tready and m_axis_tvalid are low and
-BIST_STATUS.RUNNING is 1. At the end of the run, bist_done rises,
-BIST_STATUS.DONE is set, bist_fail and BIST_STATUS.FAIL show whether any
-macro failed, and BIST_RESULT shows which ones. The west port then reopens.
-A run must end within 11,999 clk_core cycles of the edge at which the
-request is sampled (about 5,200 are expected).
+On a request, s_axis_tready falls at the next rising edge of clk_core and
+the west port is held closed for HOLD_CYCLES = 4 cycles. That is long enough
+for a beat accepted in the cycle of the request to reach the empty check.
+The block then checks that the data path is empty, which means no open
+record, no record whose tape is still to be sent, every lane idle, and no
+beat in the west skid register or the east output register. If it is empty,
+the run starts. Otherwise the request is refused and s_axis_tready rises
+again after the 4 cycles. A refused request sets BIST_STATUS.REFUSED and
+changes no record, tape or east beat. DONE, FAIL, RUNNING, BIST_RESULT,
+bist_done and bist_fail keep their values.
+
+An accepted request clears DONE, FAIL, REFUSED and BIST_RESULT, drives
+bist_done low and sets RUNNING. While the run is in progress, s_axis_tready
+and m_axis_tvalid are low. At the end of the run, in one cycle, bist_done
+rises, RUNNING falls, DONE is set, bist_fail and FAIL show whether any macro
+failed, and BIST_RESULT shows which ones. The west port then reopens. A run
+must end within 11,999 clk_core cycles of the edge at which the request is
+sampled. A run of this design takes about 5,160 cycles.
 
 .. list-table:: BIST_RESULT bits at N_LANES = 16
    :header-rows: 1
@@ -954,11 +1098,6 @@ request is sampled (about 5,200 are expected).
      - Stack macro of lane 0 to 15.
    * - [19:16]
      - Reorder bank 0 to 3.
-
-The effect of a request that arrives while a run is in progress, of
-bist_start held high for more than one cycle, and of a refused request on
-DONE, FAIL and the bist_done and bist_fail pins is open. This behaviour is
-not yet specified.
 
 Scan
 ----

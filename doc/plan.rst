@@ -30,10 +30,14 @@ Units
      - Skid register at the west pins, tkeep and tag checks.
    * - distributor
      - lex_distributor
-     - Tag lookup against the open records (N_LANES entries), assignment
-       of a new record to an enabled lane, the broadcast register in the
-       middle of the lane field, per-lane beat credits and the record order
-       queue.
+     - Tag lookup against the open records (N_LANES entries and two for
+       records whose beats are dropped), assignment of a new record to an
+       enabled lane, the broadcast register in the middle of the lane
+       field, per-lane beat credits and the cut rule.
+   * - record order queue
+     - lex_order_queue
+     - 128 entries of lane, tag and flags, on the east side, with the
+       oldest record in a head register.
    * - lane (N_LANES)
      - lex_lane
      - Beat buffer, byte select and class pre-decode, the lexer loop and a
@@ -43,7 +47,8 @@ Units
      - Wrapper and BIST collar of one fakeram7_256x32.
    * - token crossbar
      - lex_token_xbar
-     - N_LANES lanes to 4 banks, one round-robin arbiter per bank.
+     - A stage of three entries per lane and one round-robin arbiter per
+       bank (lex_rr_arbiter).
    * - reorder buffer
      - lex_reorder
      - Four fakeregfile_128x64 banks (lex_tape_ram), free-row list, row
@@ -61,6 +66,10 @@ Units
    * - clocking and resets
      - lex_clock_gate, lex_sync, lex_reset_sync
      - Clock gate, two-flop synchronizer and reset synchronizer wrappers.
+   * - pipeline register
+     - lex_pipe
+     - A plain register stage, used for u_event_pipe, u_bist_pipe and
+       u_empty_pipe.
 
 SRAMs, clock gates and synchronizers are instantiated through their wrappers.
 All flops use a synchronous reset from the reset synchronizer of their
@@ -71,35 +80,62 @@ asynchronous reset, and they are kept out of the scan chains.
 Data path
 ---------
 
+Distributor
+~~~~~~~~~~~
+
+The distributor looks up the tag of each beat against the open records and
+keeps one beat credit per beat-buffer entry for each lane. A new record goes
+to the enabled lane without an open record that has been free longest, and
+a lane is free once the last beat of its previous record has been sent to
+it. Taking the lowest free index instead cost about 1% of the workload
+throughput in credit stalls. The distributor also pushes each new record
+into the record order queue and decides the cut described in the interface
+document (section Contention).
+
 Lane
 ~~~~
 
-A lane holds at least two beats (lex_pkg::BEAT_DEPTH). The byte of the next
-cycle is selected and classified one cycle ahead, so the loop itself holds
-only the lexer state, the UTF-8 state, the number and literal state, the
-stack pointer and a top-of-stack register. The macro holds the entries below
-the top. A push writes the old top into the macro at the stack pointer. A pop
-uses the top register at once and reads the entry below, which arrives in the
-next cycle and is used directly from the macro's read data. A run of closing
-brackets therefore never stalls.
+A lane has a beat buffer of two entries (lex_pkg::BEAT_DEPTH). While the
+buffer is empty the lane takes a beat straight from the broadcast register.
+The byte of the next cycle is selected and classified one cycle ahead, so the
+loop itself holds only the lexer state, the UTF-8 state, the number and
+literal state, the stack pointer and a top-of-stack register. The macro
+holds the entries below the top. A push writes the old top into the macro at
+the stack pointer. A pop uses the top register at once and reads the entry
+below, which arrives in the next cycle and is used directly from the macro's
+read data. A run of closing brackets therefore never stalls.
 
 One byte can give two tokens (a number or literal ended by a closing
-bracket), so the token FIFO has two write ports. When a record ends with
-containers open, the error token replaces the closing token of the last byte,
-which keeps the limit at two tokens per byte. The lane stalls only when its
-token FIFO cannot take the cycle's tokens. It takes the first byte of its
-next record in the cycle after the last byte of the previous one.
+bracket), so the token FIFO has four entries and two write ports. When a
+record ends with containers open, the error token replaces the closing token
+of the last byte, which keeps the limit at two tokens per byte. From its
+state and the byte class alone, the loop bounds the tokens that a byte can
+write (0, 1 or 2) and stalls only when the FIFO has fewer free entries than
+that bound. The lane takes the first byte of its next record in the cycle
+after the last byte of the previous one.
 
-Reorder buffer
-~~~~~~~~~~~~~~
+Crossbar and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar has a stage of three entries per lane in front of one
+round-robin arbiter per bank. A lane whose stage is full is served first.
+The third entry covers the registered ready and a token that waits for its
+bank.
 
 The 128 rows of the four banks form one pool, and a row holds four tokens,
 one in each bank. Token i of a tape goes to bank i mod 4 and every tape
 starts on a row of its own, so the packer reads a whole row in one cycle. A
-lane takes rows from the free-row list as it needs them and links each new
-row to its previous one with a 7-bit next-row link kept in flops. Dense
-tapes can therefore use rows that sparse tapes leave free. Two rows are kept
-for the oldest record and are never given to another.
+new row is always opened by a bank 0 token, so at most one row is taken from
+the free-row list per cycle. Each new row is linked to the lane's previous
+row by a 7-bit next-row link kept in flops, so dense tapes can use rows that
+sparse tapes leave free. A record other than the oldest takes a row only
+while more than two rows are free.
+
+Bank writes come from a register. The grant is made in one cycle and the
+macro is written in the next. A packer read of a row that is held in the
+write register takes the data from the register and leaves that bank's read
+port idle, so no bank reads and writes one row in the same cycle. A row read
+by the packer returns to the free list in the next cycle.
 
 The crossbar writes each lane's tokens in tape order, so a per-lane fill
 count tells the packer which rows are complete. The packer takes the oldest
@@ -113,22 +149,28 @@ Space and progress
 A lane that cannot get a row stops lexing. East back-pressure fills the pool
 and then stops the west port, and loses nothing. The only deadlock left is
 the one that the cut rule of the interface document (section Contention)
-resolves: the oldest record is open and has no beats left in its lane, while
-the beat at the west port waits for a lane that is stopped for rows or for a
-lane that does not exist. The cut record's tape ends with an ERROR OVERFLOW
-token that the packer builds from the order-queue entry, so it needs no row.
-The oldest record is never cut.
+resolves. The oldest record is open with no beats left in its lane, while
+the beat at the west port waits for a lane that is stopped for rows, or for
+a lane or an order-queue entry that is not free. The cut record's tape ends
+with an ERROR OVERFLOW token that the packer builds from the order-queue
+entry, so it needs no row. A cut removes only the cut record's beats and
+tokens from its lane and returns the credits of every removed beat in one
+cycle, so beat_free is a count. It closes the lane's last row only when that
+row belongs to the cut record. The oldest record is never cut.
 
-The distributor, free-row list, order queue and packer rules are checked in
-a Murphi model (make model) before the reorder RTL is written.
+The record order, the row pool and the cut rule are checked by the two
+Murphi models of the Reorder protocol models document (make model). Their
+counterexamples set the cut rule as stated, and the document lists what the
+models leave out.
 
 Pipeline and latency
 --------------------
 
 The table follows the only beat of a 16-byte record from the west port to
-the east port, with all lanes idle and the record oldest. The measurement
-and its bound are defined in the interface document (section Throughput and
-latency).
+the east port, with all lanes idle and the record oldest. Cycle n is the
+clock period after edge n, and the beat is accepted at edge 0. The record
+``[1,2,3,4,5,6,7]`` padded with one space gives the rows below in RTL
+simulation, and its last token is transferred at edge 24.
 
 .. list-table::
    :header-rows: 1
@@ -137,70 +179,95 @@ latency).
    * - cycle
      - step
    * - 0
-     - Beat accepted into the input skid register.
+     - Beat in the input skid register (u_ingress).
    * - 1
-     - Tag lookup and lane assignment.
+     - Tag lookup and lane choice, decision register in u_distributor.
    * - 2
-     - Broadcast register in the middle of the lane field.
-   * - 3
-     - Beat buffer written, byte 0 selected and classified.
-   * - 4 to 19
-     - The loop lexes bytes 0 to 15.
+     - Broadcast register in the middle of the lane field, in
+       u_distributor. Byte 0 is selected and classified from it.
+   * - 3 to 18
+     - The loop lexes bytes 0 to 15. The token of byte k is at the head of
+       the token FIFO from cycle 4 + k.
+   * - 19
+     - Last token at the head of the token FIFO, moved into the crossbar
+       stage.
    * - 20
-     - Crossbar arbitration and bank write.
+     - Bank arbitration and grant.
    * - 21
-     - Row complete, bank read issued.
+     - Bank write register. The packer issues the row read, which takes
+       the data from that register.
    * - 22
-     - Read data into the packer.
+     - Row data in the packer's data stage.
    * - 23
-     - Output register, last token transferred.
+     - Output register drives the east port. The last token is
+       transferred at edge 24.
 
 The token that completes the top-level value is held back until the record's
-last byte has been lexed, so that LAST can be set on it. In a 16-byte record
-the last token therefore leaves the loop in cycle 19 wherever the value ends,
-and the table holds for any such record. When the last byte gives two
-tokens, the second is written one cycle later and the transfer is in cycle
-24. That leaves two cycles inside the bound for pipeline registers that
-placement may call for. Any stage added later is entered in this table.
+last byte has been lexed, so that LAST can be set on it, and the table holds
+for any 16-byte record. When the last byte gives two tokens, the second one
+follows a cycle later and is transferred at edge 25. One cycle of the bound
+of 26 is left.
+
+Registers off this path also carry pipeline stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - instance
+     - stage
+   * - u_event_pipe
+     - Order-queue pushes and cut events, from the broadcast register on to
+       the east strip.
+   * - u_bist_pipe
+     - BIST command bus, registered again in the middle of the lane field.
+   * - u_empty_pipe
+     - Data path empty flag for the BIST controller.
 
 Sizes and margins
 -----------------
 
-Figures marked (estimate) rest on cell counts before synthesis, on the SRAMs'
-typical-only timing views or on their assumed power. The macro sizes are
-those of the kit's abstract views.
+Figures marked (estimate) rest on the SRAMs' typical-only timing views or on
+their assumed power. The macro sizes are those of the kit's abstract views.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The plan's first estimate was 48,000 cells of about 8,400 um2, and with the
+macros a core of about 242 by 121 um at 52% utilization. Trial synthesis of
+the full function at 16 lanes (run trial-0600) needs about three times as
+many cells, and its figures replace that estimate. They are not frozen.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
-   * - item
-     - area
-   * - 48,000 standard cells (estimate)
-     - about 8,400 um2
-   * - 16 stack macros, 8.36 x 42 um
-     - 5,618 um2
-   * - 4 reorder banks, 8.36 x 33.6 um
-     - 1,124 um2
-   * - cells and macros
-     - about 15,140 um2
-   * - core at 52% utilization (estimate)
-     - about 29,120 um2, 242 x 121 um
+   * - item (run trial-0600)
+     - value
+   * - standard cells
+     - 143,096
+   * - buffers among them
+     - 14,539
+   * - flops
+     - 24,706
+   * - area of cells and macros
+     - 24,926 um2
+   * - macros (16 stack, 4 reorder) within that area
+     - 6,600 um2
+   * - core at 52% utilization
+     - 310.4 x 155.0 um
+   * - die
+     - 314.5 x 159.2 um
 
-The outline is a rectangle twice as wide (west to east) as it is tall, set
-from 52% starting utilization of cells and macros over the core. The figures
-above are the plan's estimates. The outline is fixed at RTL freeze from the
-synthesized area, which replaces them.
+The outline is a rectangle twice as wide (west to east) as it is tall, and
+its area is set by 52% starting utilization of cells and macros over the
+core. It is fixed at RTL freeze from the synthesized area.
 
-The core height of 121 um holds a 42 um stack macro flush with the north
-edge, the 35 um middle band and a 42 um macro flush with the south edge, with
-2 um to spare. Eight lane slices of about 20 um take 160 um of the width in
-each row, leaving about 82 um for the west and east strips. A slice offers
-about 490 um2 beside its macro (20 x 42 um less 351 um2) for the lane's
-logic.
+The core height of 155.0 um holds a 42 um stack macro flush with the north
+edge, one flush with the south edge, and a middle band of about 71 um. The
+west strip takes 12% of the core width (about 37 um). The lane field runs
+from there to the reorder banks, about 211 um, in four macro pairs per row,
+so a lane slice is about 26 um wide.
 
 Per-byte loop
 ~~~~~~~~~~~~~
@@ -230,10 +297,34 @@ multiplexers are inside it. At the SS corner (0.63 V, 100 C):
      - about 862
 
 The macros have a typical view only, so they carry a 10% derate, and the
-loop figures are estimates until the macro views are characterized. The
-plan keeps about 850 ps for the loop logic after the collar multiplexer.
-BIST muxing on the functional address, data and enable paths closes inside
-this budget with no timing exception.
+loop figures are estimates until the macro views are characterized. BIST
+muxing on the functional address, data and enable paths closes inside this
+budget with no timing exception.
+
+Timing of the trial
+~~~~~~~~~~~~~~~~~~~
+
+The trial ran on the RTL as it stood at 06:00, at the slow corner in func and
+bist mode. It is not routed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - setup WNS
+     - worst path
+   * - placement, estimated wires, ideal clocks
+     - -57.5 ps
+     - ahb_hwdata to ahb_hresp
+   * - clock tree, propagated clocks
+     - -44.6 ps
+     - ahb_hwdata to ahb_hresp
+
+The worst clk_core path after the clock tree is -14.3 ps, into the write
+data of reorder bank 0 through the row allocation logic. The AHB path is
+gone from the RTL since the trial, because the register file now answers
+from flops and takes one wait state on checked writes.
 
 Ports
 ~~~~~
@@ -271,7 +362,8 @@ West inputs and east outputs go straight to or from a register at the edge.
      - 5,970 ps
 
 The inside figure is the period less the external delay and the setup
-uncertainty of the clock.
+uncertainty of the clock. In shift mode the functional ports are also
+constrained, at 40% of the 10 ns tester period.
 
 Throughput
 ~~~~~~~~~~
@@ -281,8 +373,8 @@ busy with no bubble at a record boundary, no crossbar stall and no pool
 stall. The crossbar writes one token per bank per cycle, four in all, against
 16 / 6 = 2.7 tokens per cycle on the stated workload, a margin of 1.5. Dense
 records (under 3 bytes per token) exceed four tokens per cycle only when
-several run at once. The token FIFOs absorb short bursts, and longer ones
-stall the dense lanes.
+several run at once. The token FIFOs and crossbar stages absorb short
+bursts, and longer ones stall the dense lanes.
 
 The west port carries 16 bytes per cycle only in whole beats. Records of 96
 to 160 bytes without padding average 15.1 bytes per cycle (a 100-byte record
@@ -295,12 +387,11 @@ Beat buffer
 
 With beats interleaved in turn, each lane receives one beat every N_LANES
 cycles (16) and lexes it in 16 cycles. Two entries hold the beat being lexed
-and the next one. A beat reaches the buffer three cycles after acceptance, and
-the freed entry's credit returns to the distributor in a few cycles, so the
-round trip is well inside the 16 cycles between a lane's beats. Two entries
-also let a lane start its next record in the cycle after the last byte of the
-previous one. The workload run checks this. BEAT_DEPTH rises to 3 if it shows
-west stalls that a third entry would remove.
+and the next one, and let a lane start its next record in the cycle after
+the last byte of the previous one. The credit of a freed entry is registered
+in the lane and again in the distributor, a round trip well inside the 16
+cycles between a lane's beats. The workload run reaches 16 bytes per cycle
+with two entries, so no third entry is needed.
 
 Reorder pool and order queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,23 +405,18 @@ takes 21 rows. The oldest tape holds only its current rows, because they are
 read as soon as they are complete. Fifteen younger records of 7 rows each hold
 105 rows, so sparse traffic fits the 126 rows. Tapes that complete behind a
 long oldest record add to this in the worst alignment of lengths, which
-stalls the pool (and lowers throughput) but loses nothing. The workload run,
-which includes dense records, is the check.
+stalls the pool (and lowers throughput) but loses nothing. The no-loss
+limits in records and rows are those of the interface document (section
+Contention).
 
 The order queue has 128 entries, one per pool row. Every tape with a token
 holds a row of its own, so the pool cannot hold more tapes than the queue
 has entries. A smaller queue drops whole records while the pool is mostly
 empty. With 32 entries, an 80-byte record interleaved with 16-byte records on
 the other 15 lanes uses 31 entries in its first 32 cycles. From cycle 34 on,
-each new short record finds the queue full and is discarded, 29 of them
-before the long record ends, while only about 32 rows are in use. The
-workload run has only 96 to 160 byte records and does not show this, so the
-cut run includes short records behind a longer one.
-
-An entry holds at least the lane (4 bits at 16 lanes), the tag (16 bits) and
-the cut and no-lane flags, 22 bits in all. In flops the queue takes about
-2,800 flops (estimate). The cell estimate of 48,000 predates the 128-entry
-queue, which adds about 2,100 flops over the 32-entry queue first planned.
+each new short record finds the queue full, 29 of them before the long record
+ends, while only about 32 rows are in use. An entry holds the lane, the tag
+and the cut and no-lane flags.
 
 BIST cycles
 ~~~~~~~~~~~
@@ -340,46 +426,16 @@ r0), one access per cycle, or 10N cycles for N addresses. With N = 256 that
 is 2,560 cycles per data background and 5,120 for the two backgrounds. Each
 of the 12 elements adds a few cycles for the start pulse through the two
 command registers, the read latency and the last compare, for about 5,200
-cycles in all (6.5 us at 800 MHz). Against the budget of 12,000 cycles this
-leaves a margin of about 6,800 cycles. The 128-deep banks finish each element
-in half the time and wait for the stack macros.
+cycles in all (6.5 us at 800 MHz) against the budget of 12,000. The 128-deep
+banks finish each element in half the time and wait for the stack macros.
 
 Scan chains
 ~~~~~~~~~~~
 
-The 16 chains each take the flop count divided by 16, and their lengths must
-lie within 5% of each other. The storage already sized above sets a lower
-bound on the flop count:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - storage
-     - basis
-     - flops
-   * - lane beat buffers
-     - 16 x 2 x 146
-     - 4,672
-   * - lane token FIFOs, four entries
-     - 16 x 4 x 64
-     - 4,096
-   * - order queue
-     - 128 x 22
-     - 2,816
-   * - row links
-     - 128 x 7
-     - 896
-   * - total
-     -
-     - 12,480
-
-With the loop state, counters, pipeline registers, the register file and the
-collars, the count is likely 15,000 to 20,000 flops, or 950 to 1,250 a chain
-(estimate). At 1,000 flops a chain the 5% rule allows a spread of 50 flops.
-The chains are balanced by flop count and may cross lane boundaries, so the
-balance holds at any N_LANES. The scan insertion report gives the final
-lengths.
+In the trial (run trial-0600) the flops are stitched into 16 chains of 1,543
+to 1,544 flops, a spread far inside the 5% that the requirements allow (77
+flops). The chains are balanced by flop count and may cross lane
+boundaries, so the balance holds at any N_LANES.
 
 Clocks, resets and crossings
 ----------------------------
@@ -414,9 +470,16 @@ flops assert with the pin and release two edges after it, and give the reset
 of the port-handshake flops (s_axis_tready, m_axis_tvalid and the valid bits
 of their skid registers). One more flop gives the reset of the logic behind
 them. The ports therefore close at the first edge after the pin falls and
-change only at clock edges, and the logic behind them is reset one edge
-later. The minimum reset length of 8 cycles of the reset's own clock covers
-these three stages with margin. In scan_mode both outputs follow the pin.
+change only at clock edges, the logic behind them is reset one edge later,
+and the logic leaves reset at the third edge after the pin rises. In
+scan_mode both outputs follow the pin.
+
+The minimum reset lengths of the interface document (section Resets) are 8
+cycles of each reset's own clock. For rst_core_n the bound comes from the
+register file, which sees the core reset through a two-flop synchronizer on
+clk_fab, up to three edges or 7.5 ns. A core reset of 8 cycles (10 ns) is
+always seen, while resets of 0 to 1 clk_core cycles let a read right after
+the reset return a counter value from before it.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -469,12 +532,18 @@ collar at each macro. The bus is registered at the controller and once more
 in the middle of the lane field. Each collar has its own address counter,
 data generator and comparator, and a sticky fail flag, so only the command
 bus and one fail wire per macro cross the lane field. The controller times
-each element for the 256-deep macros. A start is accepted only when the data
-path is empty, so BIST never withdraws a pending east beat or overwrites a
-live stack or tape.
+each element for the 256-deep macros. On a request the controller closes the
+west port first and checks the data path only after a beat accepted in the
+request's cycle has reached the empty flag (u_empty_pipe). A start is
+accepted only when the data path is empty, so BIST never withdraws a pending
+east beat or overwrites a live stack or tape.
 
 Floorplan
 ---------
+
+The figures below are those of the trial outline (core 310.4 x 155.0 um).
+The macro and pin scripts place every object by query, from fractions of the
+core and the macro sizes, so they follow the outline when it is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -482,13 +551,14 @@ Floorplan
 
    * - region
      - contents
-   * - west strip
+   * - west strip, 12% of the core width (about 37 um)
      - Input skid register, distributor and tag lookup.
    * - lane field, north row
-     - Lanes 0 to 7, each a vertical slice of about 20 um.
+     - Lanes 0 to 7 in four macro pairs, each lane a vertical slice of
+       about 26 um.
    * - lane field, south row
      - Lanes 8 to 15.
-   * - middle band, about 35 um
+   * - middle band, about 71 um
      - Broadcast register, the beat bus west to east and the token buses
        east to the crossbar.
    * - east strip
@@ -503,14 +573,15 @@ pairs serves two lanes.
 
 The four reorder banks have all their pins on one long edge. They stand in
 two columns of two near the east edge, each bank flush with the north or
-south core edge, which leaves a gap of about 54 um (121 less 2 x 33.6 um)
-level with the middle band. The west column is mirrored (MY) and the east
+south core edge, which leaves a gap of about 88 um (155.0 less 2 x 33.6 um)
+level with the middle band. The two columns are 10% of the core width apart
+(about 31 um), and the east column leaves 4% (about 12 um) for the output
+registers at the east edge. The west column is mirrored (MY) and the east
 column is R0, so both face the crossbar and packer placed between them. The
-output registers sit east of the east column, and the packer's outputs pass
-through the gap. A single column of four banks would need 134.4 um (150.4 um
-with 2 um halos) and does not fit the core height. Turning the banks by 90
-degrees is not used, because it would make their M4 supply stripes parallel
-to the M5 straps.
+packer's outputs pass through the gap. A single column of four banks would
+need 134.4 um (150.4 um with 2 um halos), which the first estimate of a
+121 um core could not hold. Turning the banks by 90 degrees is not used,
+because it would make their M4 supply stripes parallel to the M5 straps.
 
 Pins are placed as follows: the west stream on the west edge, the east
 stream on the east edge in token order (documented for the tape writer), and
@@ -519,37 +590,62 @@ pin, because a neighbour abuts there.
 
 Signals route on M1 to M7. The middle band carries mainly the beat bus of
 about 150 wires. At the east end of the lane field the 16 token buses of 65
-wires and their grants come to about 1,050 wires, while the band's 35 um
-offer 729 M4 and 473 usable M6 tracks, about 900 after the global router's
-adjustment. The token buses therefore also use M5 to M7 over their own macro
-row and the lane channels. Global routing of the band is checked in CI.
+wires and their grants come to about 1,050 wires. The token buses also use
+M5 to M7 over their own macro row and the lane channels, and global routing
+of the band is checked in CI. A trial global route of the placed trial
+(run trial-0600) had no overflow, with usage of 44% on M2, 38% on M3, 24% on
+M4, 5% on M5, 11% on M6 and 0.1% on M7.
 
 Power grid
 ----------
 
+The grid is built by the power grid script of the flow from the straps
+below. The block's supply pins are the M8 and M9 straps.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 18 18 46
 
-   * - layers
+   * - layer
+     - width (um)
+     - pitch (um)
      - use
    * - M1, M2
+     - 0.018
+     - 0.54
      - Standard cell rails.
-   * - M5, M6
-     - Straps over the core. The M5 straps cross the macros' horizontal M4
-       supply stripes, which run the full 8.36 um width of each macro at a
-       pitch of 0.768 um.
+   * - M5
+     - 0.12
+     - 5.4
+     - Straps over the core, crossing the macros' horizontal M4 supply
+       stripes.
+   * - M5 over macros
+     - 0.12
+     - 2.7
+     - Extra straps over each macro and its 2 um halo.
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps over the core.
+   * - M7
+     - 0.544
+     - 21.6
+     - Sparse straps, because the token buses need the layer.
    * - M8, M9
+     - 1.6
+     - 21.6
      - Straps that form the block's supply pins.
 
-Each macro must have at least one VDD and one VSS strap on M5 over its
-8.36 um width, which sets the M5 strap pitch over the macro columns. Static
-IR drop must stay within 3% per rail, 21 mV at the nominal 0.7 V, measured
-from the block's own M8 and M9 supply pins. The chip grid above those pins is
-budgeted by chip integration, since the drops of the two levels add.
+Each macro gets its own M5 straps at half the core pitch. At the core pitch
+alone a macro can get the only strap of a net on its edge, where the M4
+stripes stop short and no via is made. The vias between M6 and M7 and
+between M8 and M9 use a wider cut pitch than the generator's default arrays,
+because the rule deck asks for it.
 
-The macros are assumed to draw 4 mW per stack macro and 6 mW per reorder
-bank, 88 mW in all, or about 126 mA at 0.7 V (estimate, since the models
-carry no power). The logic's share comes from the activity of the workload
-run. The strap pitch and width are set by the power grid script and are not
-yet fixed, so no drop estimate is given here.
+Static IR drop must stay within 3% per rail, 21 mV at the nominal 0.7 V,
+measured from the block's own M8 and M9 supply pins. The chip grid above
+those pins is budgeted by chip integration, since the drops of the two
+levels add. The macros are assumed to draw 4 mW per stack macro and 6 mW
+per reorder bank, 88 mW in all, or about 126 mA at 0.7 V (estimate, since
+the models carry no power). The logic's share comes from the activity of the
+workload run. The drop has not been analysed yet.

@@ -345,6 +345,45 @@ def drop_set(long_count=15, short_count=200):
     return records
 
 
+def sweep_set():
+    return [
+        Record(b'"ab\\', "record ends right after a backslash"),
+        Record(b'"x\\"y"', "string with an escaped quote, first value of its record", pad=True),
+        Record(b'{"k\\"":"v"}', "escaped quote in a key", pad=True),
+        Record(b'["\xe0\x80\x80"]', "overlong e0 80 80", pad=True),
+        Record(b'["\xed\xa0\x80"]', "surrogate ed a0 80", pad=True),
+        Record(b'["\xf0\x8f\xbf\xbf"]', "overlong f0 8f bf bf", pad=True),
+        Record(b'["\xf4\x90\x80\x80"]', "above 10ffff f4 90 80 80", pad=True),
+        Record(b'"\xe0', "record ends after an e0 lead"),
+        Record(b'["\xc2\x80\xdf\xbf"]', "two-byte sequences after a cut-short one", pad=True),
+        Record(b'["\xe0\xa0\x80\xed\x9f\xbf\xf0\x90\x80\x80\xf4\x8f\xbf\xbf"]', "edges of every lead", pad=True),
+    ]
+
+
+def bulk_set(each=1025):
+    shapes = [
+        (b"[1,2]", "framing", {0: 0x0F0F}),
+        (b"]", "syntax", None),
+        (b'"\x01"', "string", None),
+        (b'"\xc0\x80"', "utf8", None),
+        (b"01", "number", None),
+        (b"[[[[[", "depth", None),
+        (b"[", "truncated", None),
+    ]
+    # three beats a record, because the east port takes about two cycles for each short tape
+    records = []
+    for index in range(each):
+        for text, label, keeps in shapes:
+            records.append(Record(text + b" " * 32, "%s error %d" % (label, index), pad=True, keeps=keeps))
+    return records
+
+
+def wide_set(nests=129):
+    nest = b"[" * 255 + b"]" * 255
+    text = b"[" + b",".join([nest] * nests) + b',{"k":[1,[2]]},[3]]'
+    return [Record(text, "%d nests of 255 arrays, containers opened past tape index 65535" % nests, pad=True)]
+
+
 SETS = [
     ("workload", lambda: workload_set(1601, pad=True), 0x1000, DEPTH_LIMIT),
     ("unpadded", lambda: workload_set(1602, pad=False), 0x2000, DEPTH_LIMIT),
@@ -356,6 +395,9 @@ SETS = [
     ("short", lambda: short_set(1604), 0x7000, DEPTH_LIMIT),
     ("cut", lambda: cut_set(1605), 0x8000, DEPTH_LIMIT),
     ("drop", drop_set, 0x9000, DEPTH_LIMIT),
+    ("sweep", sweep_set, 0x9800, DEPTH_LIMIT),
+    ("bulk", bulk_set, 0xA000, 4),
+    ("wide", wide_set, 0xC000, DEPTH_LIMIT),
 ]
 
 

@@ -2,10 +2,10 @@
 
 module hualien_lex_tb;
 
-  localparam int MAX_BEATS   = 16384;
-  localparam int MAX_TOKENS  = 32768;
-  localparam int MAX_RECORDS = 2048;
-  localparam int MAX_JOBS    = 8192;
+  localparam int MAX_BEATS   = 32768;
+  localparam int MAX_TOKENS  = 131072;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_JOBS    = 32768;
   localparam int MAX_SLOTS   = 18;
 
   localparam int CORE_RESET_CYCLES = 8;
@@ -331,6 +331,7 @@ module hualien_lex_tb;
   bit     west_holding = 1'b0;
   longint west_beats = 0;
   bit     metering = 1'b0;
+  bit     counters_fresh = 1'b1;
   longint meter_cycle [$];
   int     meter_bytes [$];
   bit     bist_pin_request = 1'b0;
@@ -400,6 +401,7 @@ module hualien_lex_tb;
       expected.push_back(j);
     end
     west_beats++;
+    counters_fresh = 1'b0;
     if (metering) begin
       meter_cycle.push_back(cycle);
       meter_bytes.push_back($countones(beat_keep[beat]));
@@ -663,9 +665,51 @@ module hualien_lex_tb;
     end
   end
 
-  // ahb master
-  bit ahb_in_data = 1'b0;
-  bit ahb_error_first = 1'b0;
+  // ahb monitor
+  // one wait state on writes to LANE_ENABLE and DEPTH_LIMIT and on CTRL writes while CORE_READY is 0, none elsewhere
+  bit          ahb_in_data = 1'b0;
+  bit          ahb_error_first = 1'b0;
+  int          ahb_waits = 0;
+  int          ahb_waits_due = 0;
+  logic [11:0] ahb_data_address = '0;
+  int          fab_edges_out = 0;
+  int          core_low_edges = 0;
+  int          core_high_edges = 0;
+
+  always @(posedge clk_fab) begin
+    fab_edges_out <= !rst_fab_n ? 0 : (fab_edges_out < 1000 ? fab_edges_out + 1 : fab_edges_out);
+    core_low_edges <= rst_core_n ? 0 : (core_low_edges < 1000 ? core_low_edges + 1 : core_low_edges);
+    core_high_edges <= !rst_core_n ? 0 : (core_high_edges < 1000 ? core_high_edges + 1 : core_high_edges);
+  end
+
+  // counted at the edge that samples the address, with -1 for either count close to a core reset, where CORE_READY may lag
+  function automatic int waits_due();
+    int core_ready;
+    if (fab_edges_out + 1 <= 3) begin
+      return 0;
+    end
+    if (ahb_hwrite && ahb_hsize == 3'd2 && (ahb_haddr == REG_LANE_ENABLE || ahb_haddr == REG_DEPTH_LIMIT)) begin
+      return 1;
+    end
+    if (ahb_hwrite && ahb_hsize == 3'd2 && ahb_haddr == REG_CTRL) begin
+      if ((!rst_core_n && core_low_edges + 1 >= 4) || (rst_core_n && core_high_edges + 1 <= 2)) begin
+        core_ready = 0;
+      end else if (rst_core_n && core_high_edges + 1 > 12) begin
+        core_ready = 1;
+      end else begin
+        core_ready = -1;
+      end
+      return core_ready < 0 ? -1 : 1 - core_ready;
+    end
+    return 0;
+  endfunction
+
+  task automatic waits_check(input string what);
+    if (ahb_waits_due >= 0 && ahb_waits != ahb_waits_due) begin
+      fail($sformatf("%s of the transfer to 0x%03h after %0d wait states, %0d due", what, ahb_data_address, ahb_waits,
+                     ahb_waits_due));
+    end
+  endtask
 
   always @(negedge clk_fab) begin
     #(fab_period / 20.0);
@@ -689,16 +733,26 @@ module hualien_lex_tb;
         if (ahb_hreadyout) begin
           fail("ERROR response without its first cycle");
         end
+        waits_check("ERROR");
         ahb_error_first = 1'b1;
       end else if (!ahb_hreadyout) begin
-        fail("wait state on an OKAY transfer");
+        ahb_waits++;
+        if (ahb_waits > 1) begin
+          fail($sformatf("%0d wait states on the transfer to 0x%03h", ahb_waits, ahb_data_address));
+        end
+      end else begin
+        waits_check("OKAY");
       end
       if (ahb_hreadyout) begin
         ahb_in_data = ahb_hsel && ahb_htrans[1];
+        ahb_waits = 0;
+        ahb_waits_due = waits_due();
+        ahb_data_address = ahb_haddr;
       end
     end
   end
 
+  // ahb master, one transfer at a time
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
                               input bit now, output logic [31:0] rdata, output bit error);
     int waits;
@@ -822,8 +876,18 @@ module hualien_lex_tb;
   task automatic core_reset(input int length);
     @(negedge clk_core);
     rst_core_n = 1'b0;
+    counters_fresh = 1'b1;
     wait_core(length);
     rst_core_n = 1'b1;
+    fork
+      begin
+        @(negedge clk_core);
+        #(core_period / 10.0);
+        if (s_axis_tready) begin
+          fail("s_axis_tready high in the first cycle after rst_core_n");
+        end
+      end
+    join_none
   endtask
 
   task automatic fab_reset(input int length);
@@ -891,6 +955,13 @@ module hualien_lex_tb;
   task automatic counters_start();
     wait_core(60);
     read_counters(counter_base);
+    if (counters_fresh) begin
+      for (int k = 0; k < 10; k++) begin
+        if (counter_base[k] != 32'd0) begin
+          fail($sformatf("counter %0d reads %08h with no traffic since rst_core_n", k, counter_base[k]));
+        end
+      end
+    end
     drop_count = 0;
     cut_count = 0;
     empty_cut_count = 0;
@@ -1000,7 +1071,20 @@ module hualien_lex_tb;
     end
     $display("FIGURE %s %0.3f", bytes_figure, real'(bytes) / real'(span));
     $display("FIGURE %s %0.3f", beats_figure, real'(high - low) / real'(span));
+    if (longint'(high - low) != span) begin
+      fail($sformatf("west port took %0d beats in %0d cycles of steady traffic", high - low, span));
+    end
   endtask
+
+  // random numbers from +seed, the same in every simulator
+  int unsigned random_state = 32'h1234_5679;
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
 
   // tests
   task automatic test_workload();
@@ -1069,10 +1153,19 @@ module hualien_lex_tb;
     int deep_count;
     int low_first;
     int low_count;
+    int bulk_first;
+    int bulk_count;
+    int sweep_first;
+    int sweep_count;
+    int wide_first;
+    int wide_count;
 
     load_case("errors", first, count);
     load_case("depth", deep_first, deep_count);
     load_case("depth4", low_first, low_count);
+    load_case("bulk", bulk_first, bulk_count);
+    load_case("sweep", sweep_first, sweep_count);
+    load_case("wide", wide_first, wide_count);
     configure(lane_mask, 256);
     counters_start();
 
@@ -1105,6 +1198,26 @@ module hualien_lex_tb;
     send(low_first, low_count);
     wait_drained(4000, "depth 4 records");
     counters_check("depth 4 records");
+
+    // over 1,024 tapes of each class from framing to truncated
+    counters_start();
+    send(bulk_first, bulk_count);
+    wait_drained(40000, "short error records");
+    counters_check("short error records");
+
+    // each lane alone, so that string and utf-8 state left by one record meets the next on the same lane
+    for (int lane = 0; lane < lanes; lane++) begin
+      configure(32'd1 << lane, 256);
+      send(sweep_first, sweep_count);
+      wait_drained(4000, $sformatf("sweep records on lane %0d", lane));
+    end
+
+    // tape indices above 16 bits, on one lane because the record takes about 66,000 cycles
+    configure(32'd1 << (lanes / 2), 256);
+    counters_start();
+    send(wide_first, wide_count);
+    wait_drained(90000, "record of 65,804 tokens");
+    counters_check("record of 65,804 tokens");
   endtask
 
   task automatic test_backpressure();
@@ -1419,6 +1532,107 @@ module hualien_lex_tb;
     wait_drained(20000, "traffic after BIST");
   endtask
 
+  // an access to a core register in the first clk_fab cycle after a reset ends
+  task automatic first_core_access(input string what);
+    logic [31:0] value;
+    bit          error;
+    int          edge_taken;
+
+    @(negedge clk_fab);
+    edge_taken = fab_edges_out + 1;
+    ahb_transfer(1'b0, REG_TAPES, 32'd0, 3'd2, 1'b1, value, error);
+    if (edge_taken <= 2) begin
+      if (error || value != 32'd0) begin
+        fail($sformatf("%s: TAPES read in the register file's reset got %s %08h, not an ignored OKAY", what,
+                       error ? "ERROR" : "OKAY", value));
+      end
+    end else if (edge_taken >= 4 && !error) begin
+      fail($sformatf("%s: TAPES read before CORE_READY got OKAY %08h", what, value));
+    end
+  endtask
+
+  task automatic random_reset(input int trial, input int work_first, input int work_count, input int mixed_first,
+                              input int mixed_count);
+    logic [31:0] enables;
+    int          kind;
+    int          records;
+    int          gap;
+    int          offset;
+    string       what;
+
+    // random configuration while idle, then random traffic and back-pressure
+    enables = lane_mask & 32'(random_below(32'h10000));
+    while ($countones(enables) < 4) begin
+      enables = enables | (32'd1 << random_below(lanes));
+    end
+    configure(enables, 256);
+    records = 4 + random_below(40);
+    for (int k = 0; k < records; k++) begin
+      if (random_below(3) == 0) begin
+        send(mixed_first + random_below(mixed_count), 1);
+      end else begin
+        send(work_first + random_below(work_count), 1);
+      end
+    end
+    east_mode = random_below(3);
+    east_ready_percent = 20 + random_below(80);
+    gap = random_below(700);
+    wait_core(gap);
+
+    kind = random_below(4);
+    offset = random_below(12);
+    case (kind)
+      0: begin
+        what = "rst_core_n alone";
+        core_reset(CORE_RESET_CYCLES);
+        first_core_access(what);
+      end
+      1: begin
+        what = "rst_fab_n alone";
+        fab_reset(FAB_RESET_CYCLES);
+        first_access_after_fab_reset(random_below(2) == 1);
+      end
+      2: begin
+        what = "rst_core_n, then rst_fab_n";
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          begin
+            wait_core(offset);
+            fab_reset(FAB_RESET_CYCLES);
+          end
+        join
+        first_core_access(what);
+      end
+      default: begin
+        what = "rst_fab_n, then rst_core_n";
+        fork
+          fab_reset(FAB_RESET_CYCLES);
+          begin
+            wait_core(offset);
+            core_reset(CORE_RESET_CYCLES);
+          end
+        join
+        first_core_access(what);
+      end
+    endcase
+    $display("reset trial %0d: %s after %0d cycles, %0d records, east mode %0d", trial, what, gap, records, east_mode);
+    if (east_mode == 1) begin
+      east_mode = 2;
+    end
+
+    // software restores the configuration after a fabric reset, with the records already open still waiting
+    if (kind != 0) begin
+      wait_core(40);
+      expect_west_closed = 1'b1;
+      reg_expect(REG_STATUS, 32'h1, 32'h0, {"CFG_VALID after ", what});
+      configure(enables, 256);
+    end else begin
+      reg_expect(REG_LANE_ENABLE, lane_mask, enables, {"LANE_ENABLE after ", what});
+    end
+    wait_drained(20000, what);
+    east_mode = 0;
+  endtask
+
   task automatic test_resets();
     int          first;
     int          count;
@@ -1432,6 +1646,8 @@ module hualien_lex_tb;
     bit          error;
     bit          seen;
     int          j;
+    int          mixed_first;
+    int          mixed_count;
 
     load_case("workload", first, count);
     load_case("latency", quick_first, quick_count);
@@ -1540,6 +1756,12 @@ module hualien_lex_tb;
       wait_drained(400, "record after a fabric reset inside a transfer");
     end
 
+    // resets at a random cycle of random traffic
+    load_case("errors", mixed_first, mixed_count);
+    for (int trial = 0; trial < 16; trial++) begin
+      random_reset(trial, first, count, mixed_first, mixed_count);
+    end
+
     // both resets together in mid-traffic
     send(first + 130, 30);
     wait_beats(west_beats + 70);
@@ -1562,9 +1784,13 @@ module hualien_lex_tb;
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("ram_fault=%s", fault_text));
+    if ($value$plusargs("seed=%d", random_state)) begin
+      random_state = random_state * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    end
     case (test_name)
       "bist", "bist_busy": watchdog_cycles = 80000;
-      "resets": watchdog_cycles = 120000;
+      "resets": watchdog_cycles = 200000;
+      "errors": watchdog_cycles = 200000;
       default: watchdog_cycles = 60000;
     endcase
 
