@@ -184,10 +184,15 @@ module hualien_lex #(
   );
 
   // distributor and broadcast
-  logic [N_LANES-1:0]           beat_free;
+  localparam int FREE_W = $clog2(lex_pkg::BEAT_DEPTH + 1);
+
+  logic [N_LANES*FREE_W-1:0]    beat_free;
+  logic [N_LANES-1:0]           cut_kept;
   logic [N_LANES-1:0]           beats_empty;
   logic [N_LANES-1:0]           lane_idle;
   logic [N_LANES-1:0]           row_starved;
+  logic [N_LANES-1:0]           lane_stalled;
+  logic [N_LANES-1:0]           cut_waiting;
   logic                         oldest_drained;
   logic                         walk_busy;
   logic                         order_pop;
@@ -230,6 +235,8 @@ module hualien_lex #(
     .beat_free(beat_free),
     .beats_empty(beats_empty),
     .row_starved(row_starved),
+    .lane_stalled(lane_stalled),
+    .cut_waiting(cut_waiting),
     .oldest_valid(head_valid && !head_nolane && !head_cut),
     .oldest_lane(head_lane),
     .oldest_index(head_index),
@@ -270,13 +277,15 @@ module hualien_lex #(
       .beat_keep(lane_beat_keep),
       .beat_last(lane_beat_last),
       .beat_err(lane_beat_err),
-      .beat_free(beat_free[i]),
+      .beat_free(beat_free[i*FREE_W +: FREE_W]),
       .cut(lane_cut[i]),
+      .cut_kept(cut_kept[i]),
       .tok_valid(tok_valid[i]),
       .tok_data(tok_data[i*lex_pkg::TOKEN_W +: lex_pkg::TOKEN_W]),
       .tok_ready(tok_ready[i]),
       .idle(lane_idle[i]),
       .beats_empty(beats_empty[i]),
+      .stalled(lane_stalled[i]),
       .bist_cmd(bist_cmd_mid),
       .bist_fail(lane_bist_fail[i])
     );
@@ -324,7 +333,9 @@ module hualien_lex #(
     .tok_valid(tok_valid),
     .tok_data(tok_data),
     .tok_ready(tok_ready),
+    .cut_coming(lane_cut),
     .flush(east_flush),
+    .flush_kept(cut_kept),
     .lane_bank(lane_bank),
     .lane_alloc_ok(lane_alloc_ok),
     .wr_valid(wr_valid),
@@ -417,6 +428,7 @@ module hualien_lex #(
     .rd_row_count(rd_row_count),
     .rd_data(rd_data),
     .row_starved(row_starved),
+    .cut_waiting(cut_waiting),
     .oldest_drained(oldest_drained),
     .empty(reorder_empty)
   );

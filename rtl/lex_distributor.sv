@@ -1,6 +1,7 @@
 module lex_distributor #(
   parameter int N_LANES = 16,
-  parameter int LANE_BITS = $clog2(N_LANES)
+  parameter int LANE_BITS = $clog2(N_LANES),
+  parameter int FREE_W = $clog2(lex_pkg::BEAT_DEPTH + 1)
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -14,9 +15,11 @@ module lex_distributor #(
   input  logic                        in_err,
 
   input  logic [N_LANES-1:0]          lane_enable,
-  input  logic [N_LANES-1:0]          beat_free,
+  input  logic [N_LANES*FREE_W-1:0]   beat_free,
   input  logic [N_LANES-1:0]          beats_empty,
   input  logic [N_LANES-1:0]          row_starved,
+  input  logic [N_LANES-1:0]          lane_stalled,
+  input  logic [N_LANES-1:0]          cut_waiting,
   input  logic                        oldest_valid,
   input  logic [LANE_BITS-1:0]        oldest_lane,
   input  logic [lex_pkg::ORDER_W-1:0] oldest_index,
@@ -60,21 +63,29 @@ module lex_distributor #(
   endfunction
 
   // registered inputs from lanes and east strip
-  logic [N_LANES-1:0]   beat_free_q;
+  logic [FREE_W-1:0]    beat_free_q [N_LANES];
+  logic [N_LANES-1:0]   returning;
   logic [N_LANES-1:0]   beats_empty_q;
   logic [N_LANES-1:0]   row_starved_q;
+  logic [N_LANES-1:0]   lane_stalled_q;
+  logic [N_LANES-1:0]   cut_waiting_q;
   logic                 oldest_valid_q;
   logic [LANE_BITS-1:0] oldest_lane_q;
   logic [ORDER_W-1:0]   oldest_index_q;
   logic                 oldest_drained_q;
   logic                 walk_busy_q;
   logic                 order_pop_q;
+  logic [N_LANES-1:0]   beat_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_free_q <= '0;
+      for (int i = 0; i < N_LANES; i++) begin
+        beat_free_q[i] <= '0;
+      end
       beats_empty_q <= '0;
       row_starved_q <= '0;
+      lane_stalled_q <= '0;
+      cut_waiting_q <= '0;
       oldest_valid_q <= 1'b0;
       oldest_lane_q <= '0;
       oldest_index_q <= '0;
@@ -82,9 +93,13 @@ module lex_distributor #(
       walk_busy_q <= 1'b0;
       order_pop_q <= 1'b0;
     end else begin
-      beat_free_q <= beat_free;
+      for (int i = 0; i < N_LANES; i++) begin
+        beat_free_q[i] <= beat_free[i*FREE_W +: FREE_W];
+      end
       beats_empty_q <= beats_empty;
       row_starved_q <= row_starved;
+      lane_stalled_q <= lane_stalled;
+      cut_waiting_q <= cut_waiting;
       oldest_valid_q <= oldest_valid;
       oldest_lane_q <= oldest_lane;
       oldest_index_q <= oldest_index;
@@ -120,6 +135,7 @@ module lex_distributor #(
   logic [N_LANES-1:0]   lane_live;
   logic [N_LANES-1:0]   freed_before [N_LANES];
   logic [N_LANES-1:0]   lane_freed;
+  logic [N_LANES-1:0]   held;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -131,7 +147,7 @@ module lex_distributor #(
     for (int i = 0; i < N_LANES; i++) begin
       live_match[i] = match[i] && !entry_drop[i];
       has_credit[i] = credit[i] != '0;
-      eligible[i] = !entry_valid[i] && lane_enable[i];
+      eligible[i] = !entry_valid[i] && lane_enable[i] && !held[i];
       free_lane[i] = eligible[i] && has_credit[i];
     end
   end
@@ -190,9 +206,18 @@ module lex_distributor #(
   logic continue_blocked;
   logic new_blocked;
   logic oldest_starved;
+  logic [N_LANES-1:0] lane_stuck;
 
-  assign continue_blocked = |(live_match & ~has_credit & row_starved_q);
-  assign new_blocked = new_record && !queue_full && !(|free_lane) && &(~eligible | row_starved_q);
+  // a lane counts as stuck only with its lexer stopped for rows and no credit on its way back or beat on its way there
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      returning[i] = beat_free_q[i] != '0;
+    end
+  end
+
+  assign lane_stuck = row_starved_q & lane_stalled_q & ~returning & ~beat_valid_q & ~lane_beat_valid;
+  assign continue_blocked = |(live_match & ~has_credit & lane_stuck);
+  assign new_blocked = new_record && (queue_full || (!(|free_lane) && &(~eligible | lane_stuck)));
 
   assign oldest_starved = queue_empty
                        || (oldest_valid_q
@@ -243,18 +268,21 @@ module lex_distributor #(
   assign send_new = in_valid && new_record && |free_lane && !queue_full;
   assign cut_live = cut_fire && !new_record;
   assign cut_new = cut_fire && new_record;
-  assign do_push = send_new || cut_new;
-  assign need_drop_entry = (cut_new || do_discard) && !in_last;
+  assign do_push = send_new || (cut_new && !queue_full);
+  assign need_drop_entry = cut_new && !in_last;
 
-  // a new record that finds the order queue full is taken and discarded at once
-  assign do_discard = in_valid && new_record && queue_full;
+  // a full order queue makes a new record wait like any blocked beat, and it is discarded only when the cut would fire
+  assign do_discard = cut_new && queue_full;
 
-  assign in_ready = send_live || send_new || (in_valid && drop_match) || cut_fire || do_discard;
+  assign in_ready = send_live || send_new || (in_valid && drop_match) || cut_fire;
 
-  // a record that is taken without a lane drops its beats through a free lane's entry if there is one
-  assign lane_drop_pick = eligible & (~eligible + N_LANES'(1));
+  // a record taken without a lane drops its beats through any unused lane entry, also that of a held or disabled lane
+  logic [N_LANES-1:0]   slot_free;
+
+  assign slot_free = ~entry_valid[N_LANES-1:0];
+  assign lane_drop_pick = slot_free & (~slot_free + N_LANES'(1));
   assign drop_free = ~entry_valid[ENTRIES-1:N_LANES];
-  assign drop_pick = (|eligible) ? '0 : (drop_free & (~drop_free + lex_pkg::DROP_SLOTS'(1)));
+  assign drop_pick = (|slot_free) ? '0 : (drop_free & (~drop_free + lex_pkg::DROP_SLOTS'(1)));
 
   always_comb begin
     send_strobe = '0;
@@ -280,11 +308,7 @@ module lex_distributor #(
       end
     end else begin
       for (int i = 0; i < N_LANES; i++) begin
-        if (cut_live && live_match[i]) begin
-          credit[i] <= FULL_CREDIT;
-        end else begin
-          credit[i] <= credit[i] - CREDIT_W'(send_strobe[i]) + CREDIT_W'(beat_free_q[i]);
-        end
+        credit[i] <= credit[i] - CREDIT_W'(send_strobe[i]) + CREDIT_W'(beat_free_q[i]);
       end
 
       if (send_live && in_last) begin
@@ -337,7 +361,6 @@ module lex_distributor #(
   end
 
   // decision register
-  logic [N_LANES-1:0]   beat_valid_q;
   logic [127:0]         beat_data_q;
   logic [15:0]          beat_keep_q;
   logic                 beat_last_q;
@@ -380,6 +403,25 @@ module lex_distributor #(
     end
     if (cut_live) begin
       cut_lane_q <= live_index;
+    end
+  end
+
+  // a lane whose cut record waits behind an earlier one takes no new record, and the reorder reports that state some cycles late
+  logic [3:0] cut_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_recent <= '0;
+    end else if (cut_live) begin
+      cut_recent <= 4'd15;
+    end else if (cut_recent != '0) begin
+      cut_recent <= cut_recent - 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      held[i] = cut_waiting_q[i] || ((cut_recent != '0) && (cut_lane_q == LANE_BITS'(i)));
     end
   end
 

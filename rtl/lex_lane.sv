@@ -1,5 +1,6 @@
 module lex_lane #(
-  parameter int BEAT_DEPTH = lex_pkg::BEAT_DEPTH
+  parameter int BEAT_DEPTH = lex_pkg::BEAT_DEPTH,
+  parameter int FREE_W = $clog2(BEAT_DEPTH + 1)
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -12,8 +13,9 @@ module lex_lane #(
   input  logic [15:0]         beat_keep,
   input  logic                beat_last,
   input  logic                beat_err,
-  output logic                beat_free,
+  output logic [FREE_W-1:0]   beat_free,
   input  logic                cut,
+  output logic                cut_kept,
 
   output logic                tok_valid,
   output logic [63:0]         tok_data,
@@ -21,6 +23,7 @@ module lex_lane #(
 
   output logic                idle,
   output logic                beats_empty,
+  output logic                stalled,
 
   input  lex_pkg::bist_cmd_t  bist_cmd,
   output logic                bist_fail
@@ -32,6 +35,7 @@ module lex_lane #(
   // beat buffer
 
   logic [133:0]     entry [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0] entry_last;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W:0]   count;
@@ -66,6 +70,7 @@ module lex_lane #(
     end
 
     assign entry[i] = stored;
+    assign entry_last[i] = stored[132];
   end
 
   // head beat, taken straight from the input while the buffer is empty
@@ -104,13 +109,57 @@ module lex_lane #(
   assign take = head_valid && loop_ready;
   assign release_beat = take && at_end;
 
+  function automatic logic [PTR_W-1:0] advance_ptr(input logic [PTR_W-1:0] ptr, input logic [PTR_W:0] steps);
+    logic [PTR_W:0] sum;
+
+    sum = (PTR_W + 1)'(ptr) + steps;
+    if (sum >= (PTR_W + 1)'(BEAT_DEPTH)) begin
+      sum = sum - (PTR_W + 1)'(BEAT_DEPTH);
+    end
+    return sum[PTR_W-1:0];
+  endfunction
+
+  // a cut keeps the beats of an earlier record, which end with the newest buffered last beat
+  logic [PTR_W:0] kept_beats;
+  logic           older_head;
+  logic           older_byte;
+  logic           cut_older;
+
+  always_comb begin
+    kept_beats = '0;
+    for (int k = 0; k < BEAT_DEPTH; k++) begin
+      if ((PTR_W + 1)'(k) < count && entry_last[advance_ptr(read_ptr, (PTR_W + 1)'(k))]) begin
+        kept_beats = (PTR_W + 1)'(k + 1);
+      end
+    end
+  end
+
+  assign older_head = kept_beats != '0;
+  assign cut_older = older_head || older_byte;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || cut) begin
+    if (!rst_n) begin
       byte_pos <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
-      beat_free <= 1'b0;
+      beat_free <= '0;
+    end else if (cut && !cut_older) begin
+      byte_pos <= '0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      beat_free <= FREE_W'(count);
+    end else if (cut) begin
+      if (take) begin
+        byte_pos <= at_end ? 4'd0 : select_pos + 4'd1;
+      end
+      if (release_beat) begin
+        read_ptr <= advance_ptr(read_ptr, (PTR_W + 1)'(1));
+      end
+      write_ptr <= advance_ptr(read_ptr, kept_beats);
+      count <= kept_beats - (PTR_W + 1)'(release_beat);
+      beat_free <= FREE_W'(count - kept_beats) + FREE_W'(release_beat);
     end else begin
       if (take) begin
         byte_pos <= at_end ? 4'd0 : select_pos + 4'd1;
@@ -122,7 +171,7 @@ module lex_lane #(
         read_ptr <= read_ptr == PTR_W'(BEAT_DEPTH - 1) ? '0 : read_ptr + PTR_W'(1);
       end
       count <= count + (PTR_W + 1)'(beat_valid) - (PTR_W + 1)'(release_beat);
-      beat_free <= release_beat;
+      beat_free <= FREE_W'(release_beat);
     end
   end
 
@@ -144,10 +193,15 @@ module lex_lane #(
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
 
+  logic loop_flush;
+
+  // the lexer keeps its state while it is still inside the earlier record
+  assign loop_flush = cut && !cut_older;
+
   lex_lane_loop u_loop (
     .clk              (clk),
     .rst_n            (rst_n),
-    .flush            (cut),
+    .flush            (loop_flush),
     .depth_limit      (depth_limit),
     .in_valid         (head_valid),
     .in_byte          (head_data[8 * select_pos +: 8]),
@@ -156,6 +210,7 @@ module lex_lane #(
     .in_ready         (loop_ready),
     .skip_beat        (skip_beat),
     .pending          (loop_pending),
+    .pending_last     (older_byte),
     .record_open      (loop_open),
     .room_one         (room_one),
     .room_two         (room_two),
@@ -188,6 +243,7 @@ module lex_lane #(
   // token fifo
 
   logic tokens_empty;
+  logic tokens_kept;
 
   lex_lane_tokens #(
     .DEPTH (TOKEN_DEPTH)
@@ -195,7 +251,7 @@ module lex_lane #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .flush           (cut),
+    .flush           (loop_flush),
     .in_valid        (loop_valid),
     .in_token0       (loop_token0),
     .in_token1       (loop_token1),
@@ -207,8 +263,27 @@ module lex_lane #(
     .tok_valid       (tok_valid),
     .tok_data        (tok_data),
     .tok_ready       (tok_ready),
-    .empty           (tokens_empty)
+    .empty           (tokens_empty),
+    .kept            (tokens_kept)
   );
+
+  // tells the crossbar whether tokens of an earlier record stay behind in this lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_kept <= 1'b0;
+    end else begin
+      cut_kept <= cut && (cut_older || tokens_kept);
+    end
+  end
+
+  // lexer held on a byte for lack of token fifo room, registered because only the cut rule reads it
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      stalled <= 1'b0;
+    end else begin
+      stalled <= loop_pending && !loop_ready;
+    end
+  end
 
   assign beats_empty = count == '0 && !loop_pending;
   assign idle = beats_empty && !loop_open && tokens_empty;

@@ -11,6 +11,7 @@ module lex_lane_loop (
   output logic        in_ready,
   output logic        skip_beat,
   output logic        pending,
+  output logic        pending_last,
   output logic        record_open,
 
   input  logic        room_one,
@@ -910,6 +911,7 @@ module lex_lane_loop (
   // whole beats are dropped once the record has failed, up to the beat that holds its last byte
   assign skip_beat = state == ST_SKIP && !(byte_valid && byte_last);
   assign pending = byte_valid;
+  assign pending_last = byte_valid && byte_last;
   assign record_open = in_record;
 
 endmodule

@@ -18,7 +18,8 @@ module lex_lane_tokens #(
   output logic        tok_valid,
   output logic [63:0] tok_data,
   input  logic        tok_ready,
-  output logic        empty
+  output logic        empty,
+  output logic        kept
 );
 
   import lex_pkg::*;
@@ -92,13 +93,32 @@ module lex_lane_tokens #(
   assign pop = tok_valid && tok_ready;
   assign empty = count == '0;
 
+  // a flush keeps the tokens up to the newest one that ends a tape, as they belong to an earlier record
+  logic [PTR_W:0] keep;
+
+  always_comb begin
+    keep = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if ((PTR_W + 1)'(k) < count && entry_last[read_ptr + PTR_W'(k)]) begin
+        keep = (PTR_W + 1)'(k + 1);
+      end
+    end
+  end
+
+  assign kept = keep != '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
       held <= 1'b0;
       held_ptr <= '0;
+    end else if (flush) begin
+      read_ptr <= read_ptr + PTR_W'(pop);
+      write_ptr <= read_ptr + (kept ? keep[PTR_W-1:0] : PTR_W'(pop));
+      count <= keep - (PTR_W + 1)'(pop && kept);
+      held <= 1'b0;
     end else begin
       write_ptr <= write_ptr + written[PTR_W-1:0];
       if (pop) begin

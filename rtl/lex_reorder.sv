@@ -42,6 +42,7 @@ module lex_reorder #(
   output logic [lex_pkg::BANKS*lex_pkg::TOKEN_W-1:0] rd_data,
 
   output logic [N_LANES-1:0]                      row_starved,
+  output logic [N_LANES-1:0]                      cut_waiting,
   output logic                                    oldest_drained,
   output logic                                    empty
 );
@@ -82,6 +83,7 @@ module lex_reorder #(
   logic [ROW_W-1:0]     head_row [N_LANES];
   logic [7:0]           unended [N_LANES];
   logic [7:0]           ended_unpacked [N_LANES];
+  logic [N_LANES-1:0]   cut_behind;
 
   // counter step
   function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
@@ -240,11 +242,18 @@ module lex_reorder #(
   end
 
   // row links and row flags
+  logic [7:0]           flush_unwritten;
+  logic                 flush_own;
   logic                 flush_has_tape;
   logic [ROW_W-1:0]     flush_row;
   logic [1:0]           flush_pos;
 
-  assign flush_has_tape = flush_valid && tape_started[flush_lane];
+  // a tape end granted in the cycle before the flush is not yet in the lagging count
+  assign flush_unwritten = unended[flush_lane] - 8'(last_q[flush_lane]);
+
+  // the lane's open row belongs to the cut record only when no earlier record of the lane is still being written
+  assign flush_own = flush_unwritten == 8'd1;
+  assign flush_has_tape = flush_valid && flush_own && tape_started[flush_lane];
   assign flush_row = cur_row[flush_lane];
   assign flush_pos = pos[flush_lane];
 
@@ -322,6 +331,7 @@ module lex_reorder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tape_started <= '0;
+      cut_behind <= '0;
       filled <= '0;
       complete_q <= '0;
       read_q <= '0;
@@ -347,7 +357,7 @@ module lex_reorder #(
         logic empty_chain;
         logic [COUNT_W-1:0] fill_now;
 
-        flush_here = flush_valid && (flush_lane == LANE_BITS'(i));
+        flush_here = flush_valid && flush_own && (flush_lane == LANE_BITS'(i));
         read_here = rd_issue && (rd_lane == LANE_BITS'(i));
         push_here = push_valid && !push_nolane && (push_lane == LANE_BITS'(i));
         popped_here = popped_q && (popped_lane_q == LANE_BITS'(i));
@@ -385,21 +395,29 @@ module lex_reorder #(
           head_row[i] <= rd_next;
         end
 
-        if (flush_here) begin
+        // a record cut behind an earlier one that is still being written stays counted until that one ends
+        if (flush_here && (flush_unwritten != '0)) begin
+          unended[i] <= unended[i] - 8'd1 - 8'(last_q[i]);
+          ended_unpacked[i] <= ended_unpacked[i] + 8'd1 + 8'(last_q[i]) - 8'(popped_here);
+        end else if (cut_behind[i] && (unended[i] == 8'd1) && !last_q[i]) begin
           unended[i] <= '0;
-          ended_unpacked[i] <= ended_unpacked[i] + unended[i] - 8'(popped_here);
+          ended_unpacked[i] <= ended_unpacked[i] + 8'd1 - 8'(popped_here);
+          cut_behind[i] <= 1'b0;
         end else begin
           unended[i] <= step(unended[i], push_here, last_q[i]);
           ended_unpacked[i] <= step(ended_unpacked[i], last_q[i], popped_here);
+          if (flush_valid && !flush_own && (flush_lane == LANE_BITS'(i)) && (flush_unwritten != '0)) begin
+            cut_behind[i] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  // a tape end granted in the cycle before the flush is not yet in the lagging count
-  assign walk_count = unended[flush_lane] - 8'(last_q[flush_lane]);
-  assign walk_start = flush_valid && (walk_count != '0);
-  assign walk_has_rows = tape_started[flush_lane];
+  // only the newest record of the lane is cut
+  assign walk_count = (flush_unwritten != '0) ? 8'd1 : 8'd0;
+  assign walk_start = flush_valid && (flush_unwritten != '0);
+  assign walk_has_rows = flush_own && tape_started[flush_lane];
 
   // packer read side
   assign rd_row = head_row[rd_lane];
@@ -471,8 +489,10 @@ module lex_reorder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_starved <= '0;
+      cut_waiting <= '0;
       oldest_drained <= 1'b0;
     end else begin
+      cut_waiting <= cut_behind;
       for (int i = 0; i < N_LANES; i++) begin
         row_starved[i] <= stage_valid[i] && (pos[i] == 2'd0) && !lane_alloc_ok[i];
       end
@@ -480,6 +500,7 @@ module lex_reorder #(
                      || (head_valid && head_live
                       && oldest_writer[head_lane]
                       && !filled[head_lane]
+                      && !freed_q
                       && !stage_valid[head_lane]
                       && !tok_valid[head_lane]);
     end

@@ -9,7 +9,9 @@ module lex_token_xbar #(
   input  logic [N_LANES*lex_pkg::TOKEN_W-1:0]              tok_data,
   output logic [N_LANES-1:0]                               tok_ready,
 
+  input  logic [N_LANES-1:0]                               cut_coming,
   input  logic [N_LANES-1:0]                               flush,
+  input  logic [N_LANES-1:0]                               flush_kept,
   input  logic [2*N_LANES-1:0]                             lane_bank,
   input  logic [N_LANES-1:0]                               lane_alloc_ok,
 
@@ -39,6 +41,29 @@ module lex_token_xbar #(
 
   assign push = tok_valid & tok_ready & ~flush;
 
+  // a flush keeps the stage up to the newest token that ends a tape, or all of it when the lane kept tokens too
+  logic [PTR_W:0] keep [N_LANES];
+
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      keep[i] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        logic [PTR_W:0] place;
+
+        place = (PTR_W + 1)'(read_ptr[i]) + (PTR_W + 1)'(k);
+        if (place >= (PTR_W + 1)'(DEPTH)) begin
+          place = place - (PTR_W + 1)'(DEPTH);
+        end
+        if ((PTR_W + 1)'(k) < count[i] && slot[i][place[PTR_W-1:0]][56 + lex_pkg::FLAG_LAST]) begin
+          keep[i] = (PTR_W + 1)'(k + 1);
+        end
+      end
+      if (flush_kept[i]) begin
+        keep[i] = count[i];
+      end
+    end
+  end
+
   always_comb begin
     pop = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -67,9 +92,14 @@ module lex_token_xbar #(
 
         next_count = count[i] + (PTR_W + 1)'(push[i]) - (PTR_W + 1)'(pop[i]);
         if (flush[i]) begin
-          next_count = '0;
-          write_ptr[i] <= '0;
-          read_ptr[i] <= '0;
+          logic [PTR_W:0] tail;
+
+          tail = (PTR_W + 1)'(read_ptr[i]) + keep[i];
+          if (tail >= (PTR_W + 1)'(DEPTH)) begin
+            tail = tail - (PTR_W + 1)'(DEPTH);
+          end
+          next_count = keep[i];
+          write_ptr[i] <= tail[PTR_W-1:0];
         end else begin
           if (push[i]) begin
             write_ptr[i] <= (write_ptr[i] == LAST_SLOT) ? '0 : write_ptr[i] + 1'b1;
@@ -79,7 +109,7 @@ module lex_token_xbar #(
           end
         end
         count[i] <= next_count;
-        tok_ready[i] <= next_count < (PTR_W + 1)'(DEPTH);
+        tok_ready[i] <= (next_count < (PTR_W + 1)'(DEPTH)) && !cut_coming[i];
       end
     end
   end
