@@ -27,7 +27,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final ci ci-place check-place check-floorplan check-vt report-timing congestion images
+.DEFAULT_GOAL := final
+
+.PHONY: FORCE synth floorplan place cts grt route final gds signoff ci ci-place check-place check-floorplan check-vt \
+  check-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
 # exceptions and port delays can change without a new netlist.
@@ -61,17 +64,24 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 	touch $@
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
-	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl hold_fix.tcl))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+$(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(SDC) $(SETTINGS))
 
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.done FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(SETTINGS))
+
 $(STAMPS)/route.done: $(STAMPS)/route.sha
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
@@ -79,18 +89,38 @@ $(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+gds: $(STAMPS)/final.done
+
+# sign-off
+# the lead names the project's own checks here. Every one runs even when an earlier one fails, so that a single
+# run lists all misses, and the make fails at the end.
+OWN_CHECKS ?= check-final
+SIGNOFF_ARGS ?=
+
+signoff: $(STAMPS)/final.done
+	rm -f $(WORK)/signoff.failed
+	signoff run signoff/hualien_lex.toml -D results=$(BUILD)/results/asap7/hualien_lex/$(VARIANT) -j $(NUM_CORES) \
+	  $(SIGNOFF_ARGS) || touch $(WORK)/signoff.failed
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || touch $(WORK)/signoff.failed; done
+	test ! -e $(WORK)/signoff.failed
+
+check-final: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory check-floorplan STAGE=6_final
+	$(MAKE) --no-print-directory check-vt STAGE=6_final
 
 # ci
 ci:
-	signoff run signoff/hualien_lex.toml --only lock,design,bench
+	signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb
 
@@ -132,6 +162,13 @@ report-timing:
 congestion:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/congestion.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=congestion_$(STAGE)
 
+pin-order: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/pin_order.tcl) CHECK_ODB=$(STAGE).odb \
+	  PIN_ORDER_FILE=$(REPORTS)/pin_order.txt RUN_LOG_NAME_STEM=pin_order_$(STAGE)
+	test -s $(REPORTS)/pin_order.txt
+
 images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \
 	  RUN_LOG_NAME_STEM=images_$(STAGE) OPENROAD_CMD="openroad -gui"
+
+include model/murphi/model.mk

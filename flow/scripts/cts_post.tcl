@@ -56,5 +56,6 @@ estimate_parasitics -placement
 
 # timing repair
 repair_timing_helper
+source [file join $::env(FLOW_SCRIPTS) hold_fix.tcl]
 detailed_placement
 check_placement -verbose

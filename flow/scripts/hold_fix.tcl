@@ -1,0 +1,68 @@
+# hold left by repair_timing
+# repair_timing backs out any hold buffer that lowers the worst setup slack while setup still fails somewhere, so
+# with one failing port path it stalls at the macro inputs (50 ps of hold) and the chain heads behind scan_in. The
+# misses left get a chain of delay buffers right in front of the endpoint pin, within that pin's own setup slack.
+set ::hold_cell BUFx2_ASAP7_75t_R
+set ::hold_step_fast 11.0
+set ::hold_step_slow 50.0
+set ::hold_target 12.0
+set ::hold_setup_reserve 30.0
+set ::hold_buffers 0
+
+proc ::hold_misses {corner} {
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::hold_target] {
+    dict set misses [[$end path] pin] [sta::time_sta_ui [$end slack]]
+  }
+  return $misses
+}
+
+proc ::setup_slacks {pins} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$::hold_setup_reserve + 8 * $::hold_step_slow}]] {
+    set pin [[$end path] pin]
+    if {[dict exists $pins $pin]} { dict set slacks $pin [sta::time_sta_ui [$end slack]] }
+  }
+  return $slacks
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set misses [hold_misses fast]
+  dict for {pin slack} [hold_misses slow] {
+    if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
+  }
+  if {![dict size $misses]} break
+  set setup [setup_slacks $misses]
+
+  set inserted 0
+  set short 0
+  dict for {pin slack} $misses {
+    set count [expr {int(ceil(($::hold_target - $slack) / $::hold_step_fast))}]
+    set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] - $::hold_setup_reserve : 1e9}]
+    set allowed [expr {max(0, int(floor($room / $::hold_step_slow)))}]
+    if {$count > $allowed} {
+      incr short
+      set count $allowed
+    }
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      utl::warn FLW 930 "hold endpoint [get_full_name $pin] is no cell pin, left alone"
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    for {set i 0} {$i < $count} {incr i} {
+      # insert_buffer crashes when it has to make up the names itself
+      incr ::hold_buffers
+      insert_buffer -buffer_cell $::hold_cell -load_pins $pin -location $location \
+        -buffer_name hold_fix_$::hold_buffers -net_name hold_fix_${::hold_buffers}_net
+      incr inserted
+    }
+  }
+  utl::report "hold round $round: [dict size $misses] endpoints below $::hold_target ps, $inserted delay buffers, $short short of setup room"
+  if {!$inserted} break
+  detailed_placement
+}
