@@ -462,7 +462,6 @@ module hualien_lex_tb;
   bit     cut_empty_only = 1'b0;
   int     cut_count = 0;
   int     empty_cut_count = 0;
-  bit     drop_allowed = 1'b0;
   int     drop_count = 0;
   int     abandoned = 0;
   int     tally_tapes = 0;
@@ -513,24 +512,6 @@ module hualien_lex_tb;
     end
   endtask
 
-  // skip the unseen tapes ahead of the arriving one, since a record dropped for lack of an order-queue entry has none
-  task automatic skip_dropped(input logic [15:0] tag);
-    int found;
-    found = -1;
-    for (int k = 0; k < expected.size() && found < 0; k++) begin
-      if (job_tag[expected[k]] == tag) begin
-        found = k;
-      end
-    end
-    for (int k = 0; k < found; k++) begin
-      if (job_seen[expected[0]]) begin
-        break;
-      end
-      drop_count++;
-      void'(expected.pop_front());
-    end
-  endtask
-
   task automatic east_check();
     int j;
     int r;
@@ -540,9 +521,6 @@ module hualien_lex_tb;
     logic [63:0] received;
     logic [63:0] wanted;
 
-    if (drop_allowed) begin
-      skip_dropped(m_axis_tuser);
-    end
     if (expected.size() == 0) begin
       fail($sformatf("east beat with tag %04h while no tape is due", m_axis_tuser));
       return;
@@ -1331,14 +1309,10 @@ module hualien_lex_tb;
       fail("no record got an OVERFLOW tape with one record more than enabled lanes");
     end
 
-    // order queue full while the east port is stalled
+    // order queue full while the east port is stalled, which only makes the west port wait
     load_case("drop", drop_first, drop_count_total);
     configure(fewer, 256);
-    open_limit = lanes;
     counters_start();
-    cut_allowed = 1'b1;
-    cut_empty_only = 1'b1;
-    drop_allowed = 1'b1;
     east_mode = 1;
     send(drop_first, drop_count_total);
 
@@ -1361,26 +1335,8 @@ module hualien_lex_tb;
       fail($sformatf("order queue test: source stuck with %0d records waiting and %0d open", pending.size(), open_records));
       finish_run();
     end
-    idle = 0;
-    while (expected.size() != 0 && idle < 400) begin
-      @(negedge clk_core);
-      idle = m_axis_tvalid ? 0 : idle + 1;
-    end
-    while (expected.size() != 0 && !job_seen[expected[0]]) begin
-      drop_count++;
-      void'(expected.pop_front());
-    end
-    if (expected.size() != 0) begin
-      fail($sformatf("order queue test: %0d tapes still due", expected.size()));
-    end
-    $display("records dropped: %0d, records with no lane: %0d", drop_count, empty_cut_count);
-    if (drop_count == 0) begin
-      fail("no record was dropped with the order queue full");
-    end
+    wait_drained(4000, "order queue full with the east port stalled");
     counters_check("order queue full");
-    cut_allowed = 1'b0;
-    cut_empty_only = 1'b0;
-    drop_allowed = 1'b0;
 
     configure(lane_mask, 256);
     counters_start();
