@@ -30,7 +30,7 @@ endef
 .DEFAULT_GOAL := final
 
 .PHONY: FORCE synth floorplan place cts grt route final gds signoff ci ci-place check-place check-floorplan check-vt \
-  check-final report-timing congestion images pin-order
+  check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
 # exceptions and port delays can change without a new netlist.
@@ -104,7 +104,7 @@ gds: $(STAMPS)/final.done
 # sign-off
 # the lead names the project's own checks here. Every one runs even when an earlier one fails, so that a single
 # run lists all misses, and the make fails at the end.
-OWN_CHECKS ?= check-final
+OWN_CHECKS ?= check-final scan-shift-final reset-xcheck
 SIGNOFF_ARGS ?=
 
 signoff: $(STAMPS)/final.done
@@ -118,10 +118,15 @@ check-final: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory check-floorplan STAGE=6_final
 	$(MAKE) --no-print-directory check-vt STAGE=6_final
 
+scan-shift-final: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
+
 # ci
 ci:
 	signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_3_place_gp
 	signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # placement gate
@@ -171,4 +176,5 @@ images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \
 	  RUN_LOG_NAME_STEM=images_$(STAGE) OPENROAD_CMD="openroad -gui"
 
+include scripts/own_checks.mk
 include model/murphi/model.mk
