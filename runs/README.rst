@@ -22,10 +22,19 @@ the design area of the flow's report, cells and the 20 macros.
      - area um2
    * - trial-0600
      - working copy at 06:00, before commit c4f4aad
-     - 4_cts
+     - detailed route, stopped at 80% of iteration 1
      - -44.6
      - -138.7
      - -60.1
-     - 0 (trial global route of 3_place)
-     - not routed
+     - 0
+     - 31,894 open when stopped
      - 27,830
+   * - rel-c02ff05
+     - commit c02ff05
+     - 3_place
+     - +16.7
+     - 0
+     - -4.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 27,080
