@@ -102,7 +102,7 @@ final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
 
 # sign-off
-# the lead names the project's own checks here. Every one runs even when an earlier one fails, so that a single
+# the project's own checks. Every one runs even when an earlier one fails, so that a single
 # run lists all misses, and the make fails at the end.
 OWN_CHECKS ?= check-final scan-shift-final reset-xcheck
 SIGNOFF_ARGS ?=
