@@ -384,6 +384,32 @@ def wide_set(nests=129):
     return [Record(text, "%d nests of 255 arrays, containers opened past tape index 65535" % nests, pad=True)]
 
 
+def pool_set(first_tokens=496, fillers=16):
+    generator = random.Random(1606)
+    strings = []
+    while len(b"[" + b",".join(strings) + b"]") < 1900:
+        words = b""
+        while len(words) < 56:
+            words += generator.choice(WORDS) + b" "
+        strings.append(b'"' + words[:56] + b'"')
+    records = [Record(b"[" + b",".join(strings) + b"]", "sparse oldest record, one token in 59 bytes", pad=True)]
+
+    units = []
+    while len(b"".join(units)) < 1880:
+        units.append(b'"' + generator.choice(WORDS).ljust(39, b"x") + b'",1,2,3,')
+    text = b"[" + b"".join(units) + b"4]"
+    records.append(Record(text, "oldest record with four tokens in every 48 bytes", pad=True))
+
+    records.append(Record(b"[" + b"1," * 46 + b"1]", "dense record of 6 beats", pad=True))
+    records.append(Record(b'["' + b"y" * (16 * 12 - 5) + b'"]', "one string over 12 beats", pad=True))
+
+    # each filler holds one token more than the one before, so the pool runs out at a different place in its tape
+    for tokens in range(first_tokens, first_tokens + fillers):
+        text = b"[" + b",".join(str(generator.randrange(10)).encode() for _ in range(tokens - 2)) + b"]"
+        records.append(Record(text, "array of %d digits, %d tokens" % (tokens - 2, tokens), pad=True))
+    return records
+
+
 SETS = [
     ("workload", lambda: workload_set(1601, pad=True), 0x1000, DEPTH_LIMIT),
     ("unpadded", lambda: workload_set(1602, pad=False), 0x2000, DEPTH_LIMIT),
@@ -398,6 +424,7 @@ SETS = [
     ("sweep", sweep_set, 0x9800, DEPTH_LIMIT),
     ("bulk", bulk_set, 0xA000, 4),
     ("wide", wide_set, 0xC000, DEPTH_LIMIT),
+    ("pool", pool_set, 0xD000, DEPTH_LIMIT),
 ]
 
 

@@ -11,6 +11,12 @@ module hualien_lex_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int FAB_RESET_CYCLES  = 8;
 
+  // a cut needs its beat blocked for 16 cycles, and the margin covers where the bench samples
+  localparam int WAIT_CYCLES = 12;
+
+  // pool rows less the two kept for the oldest record and the one open row of a sparse oldest record
+  localparam int FILL_ROWS = 128 - 2 - 1;
+
   localparam logic [31:0] ID_VALUE       = 32'h4C45_5810;
   localparam logic [63:0] OVERFLOW_TOKEN = 64'hFF00_0000_0000_0000;
 
@@ -297,6 +303,7 @@ module hualien_lex_tb;
   bit          job_bad [MAX_JOBS];
   bit          job_whole [MAX_JOBS];
   bit          job_seen [MAX_JOBS];
+  int          job_waited [MAX_JOBS];
   longint      job_accept_cycle [MAX_JOBS];
   longint      job_done_cycle [MAX_JOBS];
   int          job_total = 0;
@@ -312,6 +319,7 @@ module hualien_lex_tb;
     job_bad[j] = 1'b0;
     job_whole[j] = 1'b0;
     job_seen[j] = 1'b0;
+    job_waited[j] = -1;
     job_accept_cycle[j] = 0;
     job_done_cycle[j] = 0;
     next_tag++;
@@ -340,6 +348,11 @@ module hualien_lex_tb;
   bit     bist_pin_with_beat = 1'b0;
   bit     bist_pin_beat_taken = 1'b0;
   longint bist_pin_cycle = 0;
+
+  // the two beats accepted last are the only ones that can still sit in the ingress
+  int     recent_job [2] = '{-1, -1};
+  int     recent_beat [2];
+  longint recent_cycle [2];
 
   initial begin
     for (int s = 0; s < MAX_SLOTS; s++) begin
@@ -406,6 +419,12 @@ module hualien_lex_tb;
       meter_cycle.push_back(cycle);
       meter_bytes.push_back($countones(beat_keep[beat]));
     end
+    recent_job[1] = recent_job[0];
+    recent_beat[1] = recent_beat[0];
+    recent_cycle[1] = recent_cycle[0];
+    recent_job[0] = j;
+    recent_beat[0] = slot_beat[s];
+    recent_cycle[0] = cycle;
     slot_beat[s]++;
     if (slot_beat[s] == rec_beats[job_rec[j]]) begin
       slot_job[s] = -1;
@@ -427,6 +446,17 @@ module hualien_lex_tb;
     west_holding = 1'b0;
     s_axis_tvalid = 1'b0;
   endtask
+
+  always @(negedge clk_core) begin
+    if (core_reset_edges != 0) begin
+      recent_job = '{-1, -1};
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (recent_job[i] >= 0 && cycle - recent_cycle[i] >= WAIT_CYCLES && recent_beat[i] > job_waited[recent_job[i]]) begin
+        job_waited[recent_job[i]] = recent_beat[i];
+      end
+    end
+  end
 
   always @(negedge clk_core) begin
     bist_start = bist_pin_left != 0;
@@ -460,6 +490,7 @@ module hualien_lex_tb;
   logic [15:0]  east_held_user = '0;
   bit     cut_allowed = 1'b0;
   bit     cut_empty_only = 1'b0;
+  bit     drop_allowed = 1'b0;
   int     cut_count = 0;
   int     empty_cut_count = 0;
   int     drop_count = 0;
@@ -503,12 +534,35 @@ module hualien_lex_tb;
         fail($sformatf("tape of tag %04h cut, but its record must be the oldest and stay whole", job_tag[j]));
       end else if (cut_empty_only && job_pos[j] != 0) begin
         fail($sformatf("tape of tag %04h cut after %0d tokens, only a record with no lane may be cut here", job_tag[j], job_pos[j]));
+      end else if (job_waited[j] < 0) begin
+        fail($sformatf("tape of tag %04h cut after %0d of %0d tokens, but no beat of its record waited at the west port",
+                       job_tag[j], job_pos[j], rec_tokens[r]));
+      end else begin
+        // nothing of the waiting beat or after it is lexed
+        for (int i = 0; i < job_pos[j]; i++) begin
+          if (token_value[rec_token_first[r] + i][55:32] >= 24'(16 * job_waited[j])) begin
+            fail($sformatf("tape of tag %04h cut, but token %0d comes from byte %0d, at or after beat %0d that waited", job_tag[j],
+                           i, token_value[rec_token_first[r] + i][55:32], job_waited[j]));
+            break;
+          end
+        end
       end
     end else begin
       last = token_value[rec_token_first[r] + rec_tokens[r] - 1];
       if (last[63:60] == 4'hF) begin
         tally_class[last[58:56]]++;
       end
+    end
+  endtask
+
+  // a record discarded for lack of an order-queue entry has no tape
+  task automatic discard(input int j);
+    drop_count++;
+    job_done_cycle[j] = cycle;
+    if (job_whole[j]) begin
+      fail($sformatf("record of tag %04h discarded, but it must be the oldest and stay whole", job_tag[j]));
+    end else if (job_waited[j] < 0) begin
+      fail($sformatf("record of tag %04h discarded, but none of its beats waited at the west port", job_tag[j]));
     end
   endtask
 
@@ -521,6 +575,10 @@ module hualien_lex_tb;
     logic [63:0] received;
     logic [63:0] wanted;
 
+    while (drop_allowed && expected.size() > 1 && !job_seen[expected[0]] && !job_whole[expected[0]]
+           && m_axis_tuser != job_tag[expected[0]]) begin
+      discard(expected.pop_front());
+    end
     if (expected.size() == 0) begin
       fail($sformatf("east beat with tag %04h while no tape is due", m_axis_tuser));
       return;
@@ -828,6 +886,28 @@ module hualien_lex_tb;
     end
   endtask
 
+  // records that were discarded leave nothing on the east port, so the drain ends after a quiet spell
+  task automatic wait_drained_dropping(input int limit, input string what);
+    int waited;
+    int quiet;
+
+    waited = 0;
+    quiet = 0;
+    while ((pending.size() != 0 || open_records != 0 || west_holding || (expected.size() != 0 && quiet < 400)) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+      quiet = (m_axis_tvalid || pending.size() != 0 || open_records != 0 || west_holding) ? 0 : quiet + 1;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: traffic stuck after %0d cycles, %0d records waiting, %0d open, %0d tapes due", what, limit,
+                     pending.size(), open_records, expected.size()));
+      finish_run();
+    end
+    while (expected.size() != 0) begin
+      discard(expected.pop_front());
+    end
+  endtask
+
   // configuration
   task automatic configure(input logic [31:0] enables, input int depth);
     logic [31:0] status;
@@ -966,7 +1046,7 @@ module hualien_lex_tb;
     end
   endtask
 
-  // bist helpers
+  // bist tasks
   task automatic wait_bist_done(input longint request_cycle, input int quiet_after, output longint cycles);
     int waited;
 
@@ -1263,6 +1343,96 @@ module hualien_lex_tb;
     send(dense_first, dense_count);
     wait_drained(4000, "dense records after the cuts");
     counters_check("after the cuts");
+
+    contention();
+  endtask
+
+  // two lanes: the oldest record on one, a record that fills the pool and then a third record on the other
+  task automatic contention_case(input int oldest, input int filler, input int tail, input bit string_tail, output bit tail_cut,
+                                 output bit filler_whole);
+    int a;
+    int b;
+    int c;
+
+    a = new_job(oldest);
+    b = new_job(filler);
+    c = new_job(tail);
+    job_whole[a] = 1'b1;
+    pending.push_back(a);
+    pending.push_back(b);
+    pending.push_back(c);
+    wait_drained(20000, $sformatf("records %0d, %0d and %0d on two lanes", oldest, filler, tail));
+    tail_cut = job_cut[c];
+    filler_whole = !job_cut[b];
+    $display("oldest %0d, %0d tokens before, %s after: %s", oldest - pool_first, rec_tokens[filler], string_tail ? "string" : "dense",
+             !job_cut[c] ? "whole" : $sformatf("cut after %0d tokens, last waiting beat %0d", job_pos[c], job_waited[c]));
+
+    // the record before fits the pool, so the string's lane has free token entries and lexes on, returning credits
+    if (string_tail && job_cut[c] && (rec_tokens[filler] + 3) / 4 <= FILL_ROWS) begin
+      fail($sformatf("tape of tag %04h cut, but the record before it on its lane fits %0d rows and its lane was inside a string",
+                     job_tag[c], FILL_ROWS));
+    end
+  endtask
+
+  int pool_first;
+
+  task automatic contention();
+    int first;
+    int count;
+    int sparse;
+    int bursty;
+    int dense_tail;
+    int string_tail;
+    int fillers;
+    bit tail_cut;
+    bit filler_whole;
+    int finished_then_cut;
+    int string_cut;
+    int string_whole;
+    int burst_cut;
+
+    load_case("pool", first, count);
+    pool_first = first;
+    sparse = first;
+    bursty = first + 1;
+    dense_tail = first + 2;
+    string_tail = first + 3;
+    fillers = count - 4;
+    configure(32'h3, 256);
+    counters_start();
+    cut_allowed = 1'b1;
+    finished_then_cut = 0;
+    string_cut = 0;
+    string_whole = 0;
+    burst_cut = 0;
+
+    for (int k = 0; k < fillers; k++) begin
+      contention_case(sparse, first + 4 + k, dense_tail, 1'b0, tail_cut, filler_whole);
+      if (tail_cut && filler_whole && (rec_tokens[first + 4 + k] + 3) / 4 > FILL_ROWS) begin
+        finished_then_cut++;
+      end
+    end
+    for (int k = 0; k < fillers; k += 2) begin
+      contention_case(sparse, first + 4 + k, string_tail, 1'b1, tail_cut, filler_whole);
+      if (tail_cut) begin
+        string_cut++;
+      end else begin
+        string_whole++;
+      end
+      contention_case(bursty, first + 4 + k, string_tail, 1'b1, tail_cut, filler_whole);
+      if (tail_cut) begin
+        burst_cut++;
+      end
+    end
+    cut_allowed = 1'b0;
+    $display("pool runs out behind a finished record: %0d dense records cut with the record before whole", finished_then_cut);
+    $display("string records behind it: %0d cut and %0d whole, behind an oldest record with bursts %0d cut", string_cut,
+             string_whole, burst_cut);
+    if (finished_then_cut == 0) begin
+      fail("no record was cut on a lane that still held the tokens of a finished record");
+    end
+    counters_check("records on two lanes");
+    configure(lane_mask, 256);
   endtask
 
   task automatic test_lanes();
@@ -1275,6 +1445,7 @@ module hualien_lex_tb;
     logic [31:0] fewer;
     logic [31:0] status;
     bit          seen;
+    int          j;
 
     load_case("workload", first, count);
     configure(lane_mask, 256);
@@ -1337,6 +1508,27 @@ module hualien_lex_tb;
     end
     wait_drained(4000, "order queue full with the east port stalled");
     counters_check("order queue full");
+
+    // the oldest record stays open with its next beat behind new records that fill the order queue
+    configure(lane_mask, 256);
+    counters_start();
+    cut_allowed = 1'b1;
+    cut_empty_only = 1'b1;
+    drop_allowed = 1'b1;
+    j = new_job(drop_first);
+    job_whole[j] = 1'b1;
+    pending.push_back(j);
+    send(drop_first + 15, drop_count_total - 15);
+    wait_drained_dropping(40000, "order queue full behind an open oldest record");
+    cut_allowed = 1'b0;
+    cut_empty_only = 1'b0;
+    drop_allowed = 1'b0;
+    $display("order queue full behind an open oldest record: %0d records discarded, %0d given an OVERFLOW tape", drop_count,
+             empty_cut_count);
+    if (drop_count == 0) begin
+      fail("no record was discarded with the order queue full behind an open oldest record");
+    end
+    counters_check("order queue full behind an open oldest record");
 
     configure(lane_mask, 256);
     counters_start();
@@ -1747,6 +1939,7 @@ module hualien_lex_tb;
       "bist", "bist_busy": watchdog_cycles = 80000;
       "resets": watchdog_cycles = 200000;
       "errors": watchdog_cycles = 200000;
+      "cut": watchdog_cycles = 150000;
       default: watchdog_cycles = 60000;
     endcase
 
