@@ -31,10 +31,10 @@ the design area of the flow's report, cells and the 20 macros.
      - 27,830
    * - rel-c02ff05
      - commit c02ff05
-     - 3_place
-     - +16.7
+     - 5_1_grt (global route)
+     - -9.2
+     - -84.9
+     - +10.0
      - 0
-     - -4.9 (ideal clocks)
      - not routed
-     - not routed
-     - 27,080
+     - 29,777
