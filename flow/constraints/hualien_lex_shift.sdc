@@ -37,6 +37,12 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
+# register-file crossings
+# scan_en is 1 in shift, so the register file's scan flops take SI and their D pins capture nothing. The functional
+# crossings from clk_fab into the core side end on those D pins, and the two clock trees are not balanced against
+# each other, so hold is not checked at them. The chains' own crossing ends on SI pins and keeps its checks.
+set_false_path -hold -from [get_clocks clk_fab] -through [get_pins {u_regs.*/D}] -to [get_clocks clk_core]
+
 # resets
 # with scan_mode high the reset pins drive the flops' synchronous resets directly. The tester holds them still
 # through shift, so their paths are bounded to one core period and hold is not checked.

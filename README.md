@@ -19,7 +19,7 @@ refer to `runs/`. Timing before the clock tree uses estimated wires and ideal cl
 | clk_core at SS 0.63 V 100 C, func and bist | 1.25 ns, setup slack >= 0 | +16.7 ps after placement; -1.2 ps after the clock tree; -9.2 ps (TNS -84.9 ps) after global route; no routed timing yet | rel-c02ff05 |
 | hold at FF, func | slack >= 0 | +10.0 ps after global route (estimated wires) | rel-c02ff05, 5_1_grt |
 | clk_fab | 2.5 ns | +575 ps (worst clk_fab path) after placement | rel-c02ff05, 3_place |
-| shift mode | 10 ns | setup -10.8 ps and hold -248 ps after global route (cross-clock D-pin paths, see the run record) | rel-c02ff05, 5_1_grt |
+| shift mode | 10 ns | after global route: setup -10.8 ps (reset pins' bound), hold +10.1 ps with the shift constraints of the current commit | rel-c02ff05, 5_1_grt |
 | throughput, records padded to whole beats | 16 bytes per cycle | 16.000 (unpadded: 1.000 beat per cycle, 15.095 bytes) | signoff bench, test=workload, test=unpadded |
 | idle latency, 16-byte record | at most 26 cycles | 24 (25 when the last byte gives two tokens) | signoff bench, test=latency |
 | BIST, all 20 macros | under 12,000 cycles | 5,161 | signoff bench, test=bist |
@@ -68,7 +68,7 @@ Verilog, python3 and, for `make model`, rumur.
 The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is placed at
 800 MHz in func and bist with positive estimated slack (+16.7 ps). After the clock tree and global route (no
 overflow) func setup is -9.2 ps and hold +10.0 ps on estimated wires. Detailed routing, GDS and the whole
-`signoff run` are open, and shift mode still misses hold after the clock tree.
+`signoff run` are open, and shift mode misses setup by 10.8 ps on the reset pins' bound.
 
 Closed:
 - specification, interface and review table (`doc/`), Murphi models of record order and the row pool, reference
@@ -87,7 +87,7 @@ Open (see `signoff/pending` and `runs/`):
   equivalence, which all need the routed database
 - the planned cell count: the locked planned size (96,000) is twice the requirements' estimate, and synthesis
   gives about 128,000 logic cells
-- shift-mode hold on clk_fab to clk_core D-pin paths and the reset pins' bound in shift (run rel-c02ff05)
+- the reset pins' 1.25 ns bound in shift mode (-10.8 ps after global route, run rel-c02ff05)
 - about 24,600 hold buffers after the clock tree, from unbalanced macro clocks at the fast corner
 - mutant survivors that no test separates yet (listed in `runs/mutants.rst`)
 
