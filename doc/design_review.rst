@@ -11,9 +11,8 @@ one.
 
 The last column names the testbench run (by its plusarg), the flow run or
 the model that covers the finding, and its result. Testbench runs marked
-pass passed on the RTL with the register file's wait states, before the
-corrected cut rule of M1 to M5 was finished. They are repeated once it is
-in.
+pass passed on the RTL of commit c02ff05, which holds the corrected cut rule
+of M1 to M5, with the bench of commit c032878.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +103,8 @@ in.
      - Chains are stitched by placement and balanced by flop count, and
        may cross lane boundaries.
      - Scan stitching, 16 chains of 1,543 to 1,544 flops (run trial-0600).
-       Scan shift simulation planned.
+       Scan shift simulation through all 16 chains of the placed netlist,
+       pass (run rel-c02ff05, 1,591 to 1,592 flops).
    * - S1
      - Under east back-pressure the oldest record has 20 unread complete
        rows, the other lanes fill the pool, and the beat at the west port
@@ -172,7 +172,8 @@ in.
      - A cut removes only the cut record's beats and tokens. B's tape ends
        normally with LAST, and C's tape is a prefix followed by ERROR
        OVERFLOW.
-     - Murphi message model, pass. Bench case planned.
+     - Murphi message model, pass. test=cut, pass: 16 cuts, each of a
+       record waiting at the west port, with the record before it whole.
    * - M2
      - As M1, but the oldest record's last tokens are still in its token
        FIFO or crossbar stage. C is cut, then those tokens complete a row,
@@ -180,7 +181,9 @@ in.
      - medium
      - The cut also requires the oldest record's token FIFO and crossbar
        stage to be empty.
-     - Murphi message model, pass. Bench case planned.
+     - Murphi message model, pass. test=cut holds the case, but an early
+       cut cannot be told from a legal one at the ports, so the bench
+       covers it only through its general cut check.
    * - M3
      - C's lane has no credit and its FIFO head waits for a row, but its
        beat buffer holds the inside of a long string, so the lexer keeps
@@ -189,7 +192,9 @@ in.
      - The cut also requires the waiting beat's lane to have no credit on
        its way back and no beat on its way to it, with its lexer stopped
        on a full token FIFO.
-     - Murphi message model, pass. Bench case planned.
+     - Murphi message model, pass. test=cut holds a long-string case
+       (10 of 10 whole), but a copy of the RTL without the lexer-stopped
+       term also passed it, so the bench does not catch this fault.
    * - M4
      - Short records are queued behind a long oldest record under east
        back-pressure until the order queue is full. The next record is
@@ -198,8 +203,9 @@ in.
      - high
      - A new record that finds the order queue full waits like any blocked
        beat and is discarded only when the cut rule holds for it.
-     - Murphi message model, pass. The present test=lanes expects
-       discards in this case, and its no-loss check is planned.
+     - Murphi message model, pass. test=lanes, pass: with the queue full
+       under back-pressure nothing is lost once m_axis_tready rises, and
+       the deadlock case discards and counts in DROPPED.
    * - M5
      - As M1, but one of B's tokens has opened a new row that is still
        filling when C is cut, and closing the lane's last row ends B's
@@ -207,7 +213,7 @@ in.
      - high
      - The cut closes the lane's last row only when that row belongs to
        the cut record.
-     - Murphi message model, pass. Bench case planned.
+     - Murphi message model, pass. test=cut, pass (as M1).
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no
