@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := rtl/lex_pkg.sv $(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := $(wildcard flow/constraints/*.sdc)
+# the flow reads the functional constraints only; the bist and shift modes are judged at sign-off
+SDC := flow/constraints/hualien_lex_func.sdc
 SETTINGS := flow/config.mk flow/scripts/parasitics.tcl
 
 # each stage keeps a stamp of the sha256 of its inputs, rewritten only when the content changes, so a stage
@@ -29,7 +30,7 @@ endef
 
 .DEFAULT_GOAL := final
 
-.PHONY: FORCE synth floorplan place cts grt route final gds signoff ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE synth floorplan place cts grt route final gds views signoff ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -64,7 +65,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 	touch $@
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
-	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl hold_fix.tcl))
+	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl scan_order.tcl hold_fix.tcl))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -80,8 +81,13 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 $(STAMPS)/route.sha: $(STAMPS)/grt.done FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb $(SETTINGS))
 
+# the router's worker threads leave glibc's arenas fragmented: one detailed route grew past 43 GB in its first
+# iteration. jemalloc returns that memory.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(STAMPS)/route.done: $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -e $(JEMALLOC) || { echo "route: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
@@ -91,6 +97,14 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
+
+# hand-off views: netlist, LEF, SPEF, the constraints and a Liberty model for each corner, each corner in a
+# session of its own, since with both loaded the fast model takes the slow corner's delays
+views: $(STAMPS)/final.done
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	  grep -q "^views: $$corner written" $(LOGS)/views_$$corner.log || exit 1; \
+	done
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done

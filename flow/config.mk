@@ -32,9 +32,10 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 2
+# outline frozen with the RTL: 52% of the synthesized cell and macro area over the core, twice as wide as tall,
+# with the core's corners on the placement grid
+export DIE_AREA = 0 0 314.766 159.383
+export CORE_AREA = 2.052 2.160 312.714 157.140
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -50,7 +51,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# the constraints already hold 10 ps of hold uncertainty, so the margin only covers the step to extracted wires
+export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -33,7 +33,10 @@ proc driver_location {net} {
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name mterm net_name
   set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] x y
+  # distance is measured to the clock pin itself, which sits on the macro's pin edge
+  set box [[$inst findITerm [$mterm getName]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf [tree_leaves [$block findNet $net_name]] {
@@ -48,6 +51,8 @@ foreach entry $::macro_clock_pins {
   [$inst findITerm [$mterm getName]] connect $best
   utl::report "cts: $inst_name/[$mterm getName] on [$best getName]"
 }
+
+source [file join $::env(FLOW_SCRIPTS) scan_order.tcl]
 
 # port budgets against the built tree
 set ::clock_tree_built 1

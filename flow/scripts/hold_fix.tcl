@@ -5,7 +5,8 @@
 set ::hold_cell BUFx2_ASAP7_75t_R
 set ::hold_step_fast 11.0
 set ::hold_step_slow 50.0
-set ::hold_target 12.0
+# the target sits 2 ps above the flow's hold margin, so that this pass ends where repair_timing aims
+set ::hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 2.0}]
 set ::hold_setup_reserve 30.0
 set ::hold_buffers 0
 
