@@ -410,6 +410,20 @@ def pool_set(first_tokens=496, fillers=16):
     return records
 
 
+def burst_set(count=64, opens=5, spaces=24, length=160):
+    # records of one length keep every lane in step, so the opening brackets of all lanes meet at the same banks
+    generator = random.Random(1607)
+    records = []
+    for _ in range(count):
+        room = length - 2 * opens - spaces - 2
+        words = b""
+        while len(words) < room:
+            words += generator.choice(WORDS) + b" "
+        text = b"[" * opens + b" " * spaces + b'"' + words[:room] + b'"' + b"]" * opens
+        records.append(Record(text, "%d arrays opened together, whitespace and a string" % opens, pad=True))
+    return records
+
+
 SETS = [
     ("workload", lambda: workload_set(1601, pad=True), 0x1000, DEPTH_LIMIT),
     ("unpadded", lambda: workload_set(1602, pad=False), 0x2000, DEPTH_LIMIT),
@@ -425,6 +439,7 @@ SETS = [
     ("bulk", bulk_set, 0xA000, 4),
     ("wide", wide_set, 0xC000, DEPTH_LIMIT),
     ("pool", pool_set, 0xD000, DEPTH_LIMIT),
+    ("burst", burst_set, 0xB000, DEPTH_LIMIT),
 ]
 
 
@@ -494,7 +509,7 @@ def main(arguments=None):
         summary = write_set(name, records, tag_base, depth_limit, options.out)
         print("%-9s %7d %6d %7d %6d %8d %6d" % (name, summary["records"], summary["beats"], summary["tokens"],
                                                summary["rows"], summary["bytes"], summary["errors"]))
-        if name in ("workload", "unpadded"):
+        if name in ("workload", "unpadded", "burst"):
             dense = check_workload(name, records)
             print("          %d dense records, %.2f bytes per token (%.2f on the json text alone)"
                   % (dense, summary["bytes"] / summary["tokens"], summary["json_bytes"] / summary["tokens"]))

@@ -303,6 +303,7 @@ module hualien_lex_tb;
   bit          job_bad [MAX_JOBS];
   bit          job_whole [MAX_JOBS];
   bit          job_seen [MAX_JOBS];
+  int          job_stop [MAX_JOBS];
   int          job_waited [MAX_JOBS];
   longint      job_accept_cycle [MAX_JOBS];
   longint      job_done_cycle [MAX_JOBS];
@@ -319,6 +320,7 @@ module hualien_lex_tb;
     job_bad[j] = 1'b0;
     job_whole[j] = 1'b0;
     job_seen[j] = 1'b0;
+    job_stop[j] = MAX_BEATS;
     job_waited[j] = -1;
     job_accept_cycle[j] = 0;
     job_done_cycle[j] = 0;
@@ -348,6 +350,13 @@ module hualien_lex_tb;
   bit     bist_pin_with_beat = 1'b0;
   bit     bist_pin_beat_taken = 1'b0;
   longint bist_pin_cycle = 0;
+  longint offer_cycle = 0;
+
+  // acceptance of each beat of one record, and whether it found the port closed
+  int     watch_job = -1;
+  int     watch_taken = 0;
+  longint watch_accept [64];
+  bit     watch_waited [64];
 
   // the two beats accepted last are the only ones that can still sit in the ingress
   int     recent_job [2] = '{-1, -1};
@@ -379,7 +388,7 @@ module hualien_lex_tb;
         slot_beat[s] = 0;
         open_records++;
       end
-      if (slot_job[s] >= 0) begin
+      if (slot_job[s] >= 0 && slot_beat[s] < job_stop[slot_job[s]]) begin
         j = slot_job[s];
         beat = rec_beat_first[job_rec[j]] + slot_beat[s];
         s_axis_tvalid = 1'b1;
@@ -389,6 +398,7 @@ module hualien_lex_tb;
         s_axis_tuser = job_tag[j];
         west_slot = s;
         west_holding = 1'b1;
+        offer_cycle = cycle;
         turn = (s + 1) % lanes;
         if (slot_beat[s] == 0 && bist_pin_with_beat) begin
           bist_pin_with_beat = 1'b0;
@@ -415,6 +425,11 @@ module hualien_lex_tb;
     end
     west_beats++;
     counters_fresh = 1'b0;
+    if (j == watch_job && watch_taken < 64) begin
+      watch_accept[watch_taken] = cycle;
+      watch_waited[watch_taken] = cycle != offer_cycle;
+      watch_taken++;
+    end
     if (metering) begin
       meter_cycle.push_back(cycle);
       meter_bytes.push_back($countones(beat_keep[beat]));
@@ -1173,6 +1188,18 @@ module hualien_lex_tb;
     metering = 1'b0;
     counters_check("unpadded");
     report_rate("unpadded_bytes_per_cycle", "unpadded_beats_per_cycle");
+
+    // rated traffic whose lanes all open arrays in the same cycles
+    load_case("burst", first, count);
+    meter_cycle.delete();
+    meter_bytes.delete();
+    counters_start();
+    metering = 1'b1;
+    send(first, count);
+    wait_drained(20000, "records opening arrays together");
+    metering = 1'b0;
+    counters_check("records opening arrays together");
+    report_rate("burst_bytes_per_cycle", "burst_beats_per_cycle");
   endtask
 
   task automatic test_latency();
@@ -1435,6 +1462,69 @@ module hualien_lex_tb;
     configure(lane_mask, 256);
   endtask
 
+  // lane 0 alone holds the oldest record open with its later beats held back, so the new record finds no lane
+  task automatic cut_timing(input int oldest_rec, input int late_rec);
+    int     oldest;
+    int     late;
+    int     waited;
+    int     stalled;
+    longint gap;
+
+    configure(32'h1, 256);
+    cut_allowed = 1'b1;
+    cut_empty_only = 1'b1;
+    open_limit = 2;
+    oldest = new_job(oldest_rec);
+    job_whole[oldest] = 1'b1;
+    job_stop[oldest] = 2;
+    pending.push_back(oldest);
+    wait_beats(west_beats + 2);
+
+    // every other term of the cut rule holds long before the new record arrives
+    wait_core(300);
+    late = new_job(late_rec);
+    watch_job = late;
+    watch_taken = 0;
+    pending.push_back(late);
+    waited = 0;
+    while (watch_taken < rec_beats[late_rec] && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    job_stop[oldest] = MAX_BEATS;
+    wait_drained(4000, "oldest record after a new record found no lane");
+    watch_job = -1;
+    cut_allowed = 1'b0;
+    cut_empty_only = 1'b0;
+
+    if (!job_cut[late]) begin
+      fail($sformatf("new record of tag %04h found no lane behind the open oldest record and was not given an OVERFLOW tape",
+                     job_tag[late]));
+    end
+    if (watch_taken == 0 || watch_waited[0]) begin
+      fail("the first beat of the record with no lane was not taken at once, so the cut timing is not measured");
+      return;
+    end
+    stalled = -1;
+    for (int k = 1; k < watch_taken && stalled < 0; k++) begin
+      if (watch_waited[k]) begin
+        stalled = k;
+      end
+    end
+    if (stalled < 0) begin
+      fail("no beat of the record with no lane found the west port closed, so the cut timing is not measured");
+      return;
+    end
+
+    // the rule must hold for 16 cycles from the cycle after the first beat is taken, and s_axis_tready comes from a flop
+    gap = watch_accept[stalled] - watch_accept[0];
+    $display("record with no lane: beat %0d taken %0d cycles after the first beat", stalled, gap);
+    if (gap < 17) begin
+      fail($sformatf("record with no lane: west port took beat %0d only %0d cycles after the first beat, before the cut rule held for 16 cycles",
+                     stalled, gap));
+    end
+  endtask
+
   task automatic test_lanes();
     int          first;
     int          count;
@@ -1479,6 +1569,8 @@ module hualien_lex_tb;
     if (empty_cut_count == 0) begin
       fail("no record got an OVERFLOW tape with one record more than enabled lanes");
     end
+
+    cut_timing(first + 10, first + 11);
 
     // order queue full while the east port is stalled, which only makes the west port wait
     load_case("drop", drop_first, drop_count_total);
