@@ -234,34 +234,43 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The plan's first estimate was 48,000 cells of about 8,400 um2, and with the
-macros a core of about 242 by 121 um at 52% utilization. Trial synthesis of
-the full function at 16 lanes (run trial-0600) needs about three times as
-many cells, and its figures replace that estimate. They are not frozen.
+macros a core of about 242 by 121 um at 52% utilization. Synthesis of the
+full function at 16 lanes needs about three times as many cells, and its
+figures replace that estimate.
+
+The RTL is frozen at commit c02ff05. The outline below is derived from its
+synthesis (runs rel-c02ff05 and rel-efa0a44 give the same netlist) and is
+fixed in the flow settings. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - item (run trial-0600)
+   * - item (synthesis of commit c02ff05)
      - value
    * - standard cells
-     - 143,096
+     - 142,145
    * - buffers among them
-     - 14,539
+     - 13,944
    * - flops
-     - 24,706
+     - 25,472
    * - area of cells and macros
-     - 24,926 um2
-   * - macros (16 stack, 4 reorder) within that area
-     - 6,600 um2
-   * - core at 52% utilization
-     - 310.4 x 155.0 um
-   * - die
-     - 314.5 x 159.2 um
+     - 24,973 um2
+   * - macros (16 stack at 351.1 um2, 4 reorder at 280.9 um2)
+     - 6,742 um2
+   * - standard cells alone
+     - 18,231 um2
+   * - core at 52% utilization (frozen)
+     - 310.662 x 154.980 um, 48,146 um2
+   * - die (frozen)
+     - 314.766 x 159.383 um, 50,168 um2
 
 The outline is a rectangle twice as wide (west to east) as it is tall, and
 its area is set by 52% starting utilization of cells and macros over the
-core. It is fixed at RTL freeze from the synthesized area.
+core. The core's corners lie on the placement grid, 2.052 um from the west
+and east die edges, 2.160 um from the south edge and 2.243 um from the
+north edge.
 
 The core height of 155.0 um holds a 42 um stack macro flush with the north
 edge, one flush with the south edge, and a middle band of about 71 um. The
