@@ -30,7 +30,7 @@ endef
 
 .DEFAULT_GOAL := final
 
-.PHONY: FORCE synth floorplan place cts grt route final gds views signoff ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE synth floorplan place cts grt route final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -138,10 +138,16 @@ scan-shift-final: $(STAMPS)/final.done
 # ci
 ci:
 	signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory probe-bursts
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_3_place_gp
 	signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# burst traffic that meets the rated conditions but falls below 16 bytes per cycle. The miss stands in
+# signoff/pending, so the verdict is OPEN until the design is changed, and a new failure still fails.
+probe-bursts:
+	signoff run signoff/bursts.toml --only design,bench --out build/bursts -j 3
 
 # placement gate
 ci-place: $(STAMPS)/global_place.done

@@ -380,10 +380,41 @@ Throughput
 Each lane lexes one byte per cycle, so 16 bytes per cycle needs all 16 lanes
 busy with no bubble at a record boundary, no crossbar stall and no pool
 stall. The crossbar writes one token per bank per cycle, four in all, against
-16 / 6 = 2.7 tokens per cycle on the stated workload, a margin of 1.5. Dense
-records (under 3 bytes per token) exceed four tokens per cycle only when
-several run at once. The token FIFOs and crossbar stages absorb short
-bursts, and longer ones stall the dense lanes.
+16 / 6 = 2.7 tokens per cycle on the stated workload, a margin of 1.5 on
+average. Dense records (under 3 bytes per token) exceed four tokens per cycle
+only when several run at once. The token FIFOs (four entries) and crossbar
+stages absorb short bursts, and longer ones stall the lanes that burst.
+
+The average alone does not decide the rate. Records that open several arrays
+in the same cycles on every lane meet the rated conditions and still stall
+the lanes, whose lost cycles are never made up. The burst runs of the bench
+(signoff/bursts.toml) measure the following, against 16 bytes per cycle
+(run bench5-bursts). Five arrays in step (case set burst, 14.55 bytes per
+token) keep the full rate and are part of the unpadded workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - arrays opened in step, record length
+     - bytes per token
+     - bytes per cycle
+   * - 6, 160 bytes
+     - 12.31
+     - 15.634
+   * - 8, 160 bytes
+     - 9.41
+     - 13.676
+   * - 8, 128 bytes
+     - 7.53
+     - 13.194
+   * - 10, 160 bytes
+     - 7.62
+     - 13.342
+
+This is an open miss against the requirements. Meeting it needs deeper token
+buffering per lane or a wider crossbar, or a condition on such bursts in the
+specification.
 
 The west port carries 16 bytes per cycle only in whole beats. Records of 96
 to 160 bytes without padding average 15.1 bytes per cycle (a 100-byte record

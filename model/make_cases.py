@@ -442,6 +442,17 @@ SETS = [
     ("burst", burst_set, 0xB000, DEPTH_LIMIT),
 ]
 
+# rated traffic with more arrays opened in step, one bench run per set
+BURST_SETS = [
+    ("burst6", 6, 160, 0xE000),
+    ("burst8", 8, 160, 0xE800),
+    ("burst8_128", 8, 128, 0xF000),
+    ("burst10", 10, 160, 0xF800),
+]
+SETS += [(name, lambda opens=opens, length=length: burst_set(opens=opens, length=length), tag_base, DEPTH_LIMIT)
+         for name, opens, length, tag_base in BURST_SETS]
+RATED = ["workload", "burst"] + [name for name, _, _, _ in BURST_SETS]
+
 
 # output
 
@@ -494,6 +505,15 @@ def check_workload(name, records):
     return len(dense)
 
 
+def check_rated(name, records, summary):
+    for record in records:
+        if not record.pad or record.keeps:
+            raise SystemExit("%s: record not padded to whole beats %r" % (name, record.data))
+    if summary["json_bytes"] < 6 * summary["tokens"]:
+        raise SystemExit("%s: %.2f bytes per token, the rated workload needs at least 6"
+                         % (name, summary["json_bytes"] / summary["tokens"]))
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="write test inputs and expected tapes")
     parser.add_argument("--out", default=CASES)
@@ -501,17 +521,19 @@ def main(arguments=None):
     options = parser.parse_args(arguments)
     os.makedirs(options.out, exist_ok=True)
 
-    print("%-9s %7s %6s %7s %6s %8s %6s" % ("set", "records", "beats", "tokens", "rows", "bytes", "errors"))
+    print("%-10s %7s %6s %7s %6s %8s %6s" % ("set", "records", "beats", "tokens", "rows", "bytes", "errors"))
     for name, build, tag_base, depth_limit in SETS:
         if options.sets and name not in options.sets:
             continue
         records = build()
         summary = write_set(name, records, tag_base, depth_limit, options.out)
-        print("%-9s %7d %6d %7d %6d %8d %6d" % (name, summary["records"], summary["beats"], summary["tokens"],
+        print("%-10s %7d %6d %7d %6d %8d %6d" % (name, summary["records"], summary["beats"], summary["tokens"],
                                                summary["rows"], summary["bytes"], summary["errors"]))
-        if name in ("workload", "unpadded", "burst"):
+        if name in RATED:
+            check_rated(name, records, summary)
+        if name in RATED or name == "unpadded":
             dense = check_workload(name, records)
-            print("          %d dense records, %.2f bytes per token (%.2f on the json text alone)"
+            print("           %d dense records, %.2f bytes per token (%.2f on the json text alone)"
                   % (dense, summary["bytes"] / summary["tokens"], summary["json_bytes"] / summary["tokens"]))
 
 

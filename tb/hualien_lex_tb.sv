@@ -17,6 +17,8 @@ module hualien_lex_tb;
   // pool rows less the two kept for the oldest record and the one open row of a sparse oldest record
   localparam int FILL_ROWS = 128 - 2 - 1;
 
+  localparam int RATED_BYTES_PER_CYCLE = 16;
+
   localparam logic [31:0] ID_VALUE       = 32'h4C45_5810;
   localparam logic [63:0] OVERFLOW_TOKEN = 64'hFF00_0000_0000_0000;
 
@@ -116,6 +118,7 @@ module hualien_lex_tb;
   real    core_period = 1.25;
   real    fab_period = 2.5;
   int     errors = 0;
+  string  rate_error = "";
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   int     core_reset_edges = 0;
@@ -344,6 +347,7 @@ module hualien_lex_tb;
   bit     counters_fresh = 1'b1;
   longint meter_cycle [$];
   int     meter_bytes [$];
+  longint meter_idle [$];
   bit     bist_pin_request = 1'b0;
   int     bist_pin_length = 1;
   int     bist_pin_left = 0;
@@ -483,6 +487,9 @@ module hualien_lex_tb;
     end
     if (!west_holding) begin
       west_pick();
+    end
+    if (metering && !s_axis_tvalid) begin
+      meter_idle.push_back(cycle);
     end
     if (bist_pin_request) begin
       bist_start = 1'b1;
@@ -1125,11 +1132,9 @@ module hualien_lex_tb;
   endtask
 
   // throughput over the middle 80% of the accepted beats
-  task automatic report_rate(input string bytes_figure, input string beats_figure);
-    int     low;
-    int     high;
-    longint bytes;
-    longint span;
+  task automatic steady_rate(output longint bytes, output longint beats, output longint start, output longint span);
+    int low;
+    int high;
 
     low = meter_cycle.size() / 10;
     high = meter_cycle.size() * 9 / 10;
@@ -1137,15 +1142,26 @@ module hualien_lex_tb;
     for (int k = low + 1; k <= high; k++) begin
       bytes += longint'(meter_bytes[k]);
     end
-    span = meter_cycle[high] - meter_cycle[low];
+    beats = longint'(high - low);
+    start = meter_cycle.size() != 0 ? meter_cycle[low] : 0;
+    span = meter_cycle.size() != 0 ? meter_cycle[high] - meter_cycle[low] : 0;
+  endtask
+
+  task automatic report_rate(input string bytes_figure, input string beats_figure);
+    longint bytes;
+    longint beats;
+    longint start;
+    longint span;
+
+    steady_rate(bytes, beats, start, span);
     if (span <= 0) begin
       fail("no steady traffic to measure");
       return;
     end
     $display("FIGURE %s %0.3f", bytes_figure, real'(bytes) / real'(span));
-    $display("FIGURE %s %0.3f", beats_figure, real'(high - low) / real'(span));
-    if (longint'(high - low) != span) begin
-      fail($sformatf("west port took %0d beats in %0d cycles of steady traffic", high - low, span));
+    $display("FIGURE %s %0.3f", beats_figure, real'(beats) / real'(span));
+    if (beats != span) begin
+      fail($sformatf("west port took %0d beats in %0d cycles of steady traffic", beats, span));
     end
   endtask
 
@@ -1200,6 +1216,79 @@ module hualien_lex_tb;
     metering = 1'b0;
     counters_check("records opening arrays together");
     report_rate("burst_bytes_per_cycle", "burst_beats_per_cycle");
+  endtask
+
+  task automatic test_bursts();
+    string  set_name;
+    int     first;
+    int     count;
+    int     tokens;
+    int     beats_total;
+    int     idle;
+    longint bytes;
+    longint beats;
+    longint start;
+    longint span;
+    real    rate;
+
+    if (!$value$plusargs("burst_set=%s", set_name)) begin
+      fail("+test=bursts needs +burst_set=NAME");
+      return;
+    end
+    load_case(set_name, first, count);
+
+    // the set must be rated traffic, or a short rate says nothing about the design
+    tokens = 0;
+    beats_total = 0;
+    for (int r = first; r < first + count; r++) begin
+      tokens += rec_tokens[r];
+      beats_total += rec_beats[r];
+      if (rec_beats[r] < 6 || rec_beats[r] > 10) begin
+        fail($sformatf("%s: record %0d has %0d beats, outside 96 to 160 bytes", set_name, r - first, rec_beats[r]));
+      end
+      for (int b = rec_beat_first[r]; b < rec_beat_first[r] + rec_beats[r]; b++) begin
+        if (beat_keep[b] != 16'hFFFF) begin
+          fail($sformatf("%s: record %0d is not padded to whole beats", set_name, r - first));
+          break;
+        end
+      end
+    end
+    if (16 * beats_total < 6 * tokens) begin
+      fail($sformatf("%s: %0d bytes in %0d tokens, under 6 bytes per token", set_name, 16 * beats_total, tokens));
+    end
+
+    configure(lane_mask, 256);
+    counters_start();
+    meter_cycle.delete();
+    meter_bytes.delete();
+    meter_idle.delete();
+    metering = 1'b1;
+    send(first, count);
+    wait_drained(20000, set_name);
+    metering = 1'b0;
+    counters_check(set_name);
+    if (tapes_checked != count) begin
+      fail($sformatf("%s: %0d tapes checked, %0d records sent", set_name, tapes_checked, count));
+    end
+
+    steady_rate(bytes, beats, start, span);
+    if (span <= 0) begin
+      fail("no steady traffic to measure");
+      return;
+    end
+    idle = 0;
+    foreach (meter_idle[k]) begin
+      idle += meter_idle[k] >= start && meter_idle[k] < start + span;
+    end
+    if (idle != 0) begin
+      fail($sformatf("%s: the source offered no beat in %0d cycles of the steady part", set_name, idle));
+    end
+    rate = real'(bytes) / real'(span);
+    $display("FIGURE bytes_per_cycle %0.3f", rate);
+    $display("%s: %0d bytes in %0d steady cycles, %0d tokens in %0d records", set_name, bytes, span, tokens, count);
+    if (bytes != longint'(RATED_BYTES_PER_CYCLE) * span) begin
+      rate_error = $sformatf("%s: %0.3f bytes per cycle measured, %0d required", set_name, rate, RATED_BYTES_PER_CYCLE);
+    end
   endtask
 
   task automatic test_latency();
@@ -2055,12 +2144,18 @@ module hualien_lex_tb;
       "bist": test_bist();
       "bist_busy": test_bist_busy();
       "resets": test_resets();
+      "bursts": test_bursts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("tapes checked: %0d, beats accepted: %0d, clk_core cycles: %0d", tapes_checked, west_beats, cycle);
     if (abandoned != 0) begin
       $display("tapes dropped by core resets and sent again: %0d", abandoned);
+    end
+
+    // $error stops the run in Verilator, so it comes after the summary
+    if (rate_error != "") begin
+      $error("%s", rate_error);
     end
     finish_run();
   end
