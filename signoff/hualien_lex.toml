@@ -75,3 +75,13 @@ reason = "lockup latch where the scan chain passes from clk_fab flops to clk_cor
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_hmastlock"]
 reason = "AHB-Lite attributes that a register slave without bursts, protection or locking does not need"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes a transfer whenever ahb_hsel, ahb_hready and ahb_htrans[1] are high, so NONSEQ and SEQ (and IDLE and BUSY) need not be told apart"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register holds a write bit above bit 15 at 16 lanes: LANE_ENABLE uses bits 15:0, DEPTH_LIMIT ignores bits 31:9 and CTRL uses bits 1:0"

@@ -9,6 +9,15 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -resolution 0.15 -area $area [file join $::env(REPORTS_DIR) ${stem}_placement.png]
 
+# routed signal nets
+if {[string match {[56]_*} $stem] && ![string match 5_1_* $stem]} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -resolution 0.15 -area $area [file join $::env(REPORTS_DIR) ${stem}_routing.png]
+  gui::set_display_controls "Nets/*" visible false
+}
+
 # estimated congestion
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
