@@ -197,4 +197,5 @@ images:
 	  RUN_LOG_NAME_STEM=images_$(STAGE) OPENROAD_CMD="openroad -gui"
 
 include scripts/own_checks.mk
+include scripts/own_faults.mk
 include model/murphi/model.mk

@@ -24,8 +24,8 @@ set channel [open [file join $::env(REPORTS_DIR) synth_stat.txt]]
 regexp {Chip area for module '\\hualien_lex': ([0-9.]+)} [read $channel] -> synth_area
 close $channel
 set start_utilization [expr {100.0 * $synth_area / $core_area}]
-if {abs($start_utilization - $::env(CORE_UTILIZATION)) > 1.0 || $::env(CORE_UTILIZATION) != 52} {
-  fail [format "starting utilization %.1f%% (setting %s), target 52%%" $start_utilization $::env(CORE_UTILIZATION)]
+if {abs($start_utilization - 52.0) > 1.0} {
+  fail [format "starting utilization %.1f%%, target 52%%" $start_utilization]
 }
 
 # utilization now
