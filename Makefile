@@ -30,7 +30,7 @@ endef
 
 .DEFAULT_GOAL := final
 
-.PHONY: FORCE synth floorplan place cts grt route final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -51,7 +51,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	touch $@
 
 $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.done FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(SDC) $(SETTINGS) flow/scripts/scan_stitch.tcl)
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(SDC) $(SETTINGS) flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl)
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -65,7 +65,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 	touch $@
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
-	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl scan_order.tcl hold_fix.tcl))
+	$(call stamp,$(RESULTS)/3_place.odb $(SDC) $(SETTINGS) $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl scan_order.tcl scan_common.tcl hold_fix.tcl))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -114,6 +114,30 @@ grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
+
+# eco: timing repair on the routed database with extracted wires and an incremental route of the nets it
+# touches, written as the flow variant eco and taken to GDS there. The base variant stays as routed.
+ECO_HOLD_MARGIN ?= 1
+ECO_RESULTS := $(WORK)/results/asap7/hualien_lex/eco
+ECO_STAMPS := $(WORK)/stamps/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+$(ECO_STAMPS)/eco.sha: $(STAMPS)/final.done FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco.tcl,echo $(ECO_HOLD_MARGIN);)
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
+	test -e $(JEMALLOC) || { echo "eco: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	LD_PRELOAD=$(JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_INPUT=$(RESULTS)/5_route.odb \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_4_eco
+	grep -q '^eco: done' $(WORK)/logs/asap7/hualien_lex/eco/5_4_eco.log
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	touch $@
+
+eco: $(ECO_STAMPS)/eco.done
 
 # sign-off
 # the project's own checks. Every one runs even when an earlier one fails, so that a single

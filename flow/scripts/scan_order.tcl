@@ -34,24 +34,7 @@ proc scan_next {net} {
   return ""
 }
 
-proc drives_from_other_clock {inst} {
-  # D fed, through buffers and inverters only, by a flop on another clock net root
-  set iterm [$inst findITerm D]
-  while {[set net [$iterm getNet]] ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return 0 }
-    set source [$driver getInst]
-    if {[string match SDFH* [[$source getMaster] getName]]} {
-      return [expr {[dict get $::scan_clock_of [$source getName]] ne [dict get $::scan_clock_of [$inst getName]]}]
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} { return 0 }
-    set iterm [$source findITerm A]
-  }
-  return 0
-}
+source [file join $::env(FLOW_SCRIPTS) scan_common.tcl]
 
 # clocks of the scan flops
 set ::scan_clock_of {}
@@ -121,7 +104,7 @@ foreach bterm [$block getBTerms] {
 
   # a chain must not end on a synchronizer's first stage
   for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-    if {![drives_from_other_clock [lindex $order $last]]} break
+    if {![drives_from_other_clock [lindex $order $last] $::scan_clock_of]} break
   }
   if {$last != [llength $order] - 1} {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]

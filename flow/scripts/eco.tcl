@@ -1,0 +1,75 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+
+# flow constraints with scan free, so the reset bypass of shift mode is timed too
+set ::clock_tree_built 1
+read_sdc $::env(HUALIEN_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc eco_slack {label} {
+  set line "eco $label:"
+  foreach corner {slow fast} {
+    append line [format " %s setup %.1f ps hold %.1f ps," $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  utl::report [string trimright $line ,]
+}
+eco_slack before
+
+set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $::env(ECO_HOLD_MARGIN)]]
+utl::report "eco: $setup_misses setup endpoints below 0 ps, $hold_misses hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
+
+if {$setup_misses || $hold_misses} {
+  # placement and connectivity of every instance, to find the nets that the repair touches
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [lmap iterm [$inst getITerms] {$iterm getNet}]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning
+  detailed_placement
+
+  # wires of nets with a new, moved or resized pin are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [lmap iterm [$inst getITerms] {$iterm getNet}]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::report "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  eco_slack after
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+utl::report "eco: done"
