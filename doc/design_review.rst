@@ -194,7 +194,10 @@ of M1 to M5, with the bench of commit c032878.
        on a full token FIFO.
      - Murphi message model, pass. test=cut holds a long-string case
        (10 of 10 whole), but a copy of the RTL without the lexer-stopped
-       term also passed it, so the bench does not catch this fault.
+       term also passed it, so the bench does not catch this fault. A
+       lexing lane returns a credit every 16 cycles, which restarts the
+       cut window, so without the term a cut comes at most 15 cycles
+       early, in a state that would be cut anyway, with the same tape.
    * - M4
      - Short records are queued behind a long oldest record under east
        back-pressure until the order queue is full. The next record is
