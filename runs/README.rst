@@ -38,3 +38,12 @@ the design area of the flow's report, cells and the 20 macros.
      - 0
      - not routed
      - 29,777
+   * - rel-efa0a44
+     - commit c02ff05 (frozen), flow of commit efa0a44
+     - detailed route, iteration 3 at this commit
+     - +0.1
+     - 0
+     - +3.0
+     - 0
+     - 6,095 after iteration 2
+     - 28,143

@@ -11,25 +11,61 @@ results. All 20 macros have a March C- BIST collar, and the flops form 16 scan c
 
 ## Targets and results
 
-Figures from the RTL of commit c02ff05 (no RTL change since) and the bench of commit e036f0f. The run names
-refer to `runs/`. Timing before the clock tree uses estimated wires and ideal clocks, so it is not sign-off timing.
+The RTL is frozen at commit c02ff05. Layout figures come from the release run rel-efa0a44 (flow of commit
+efa0a44, from an empty build folder), bench figures from the bench of commit 3760d5c. Run names refer to
+`runs/`. Timing before detailed routing uses estimated or global-route wires, so it is not sign-off timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS 0.63 V 100 C, func and bist | 1.25 ns, setup slack >= 0 | +16.7 ps after placement; -1.2 ps after the clock tree; -9.2 ps (TNS -84.9 ps) after global route; no routed timing yet | rel-c02ff05 |
-| hold at FF, func | slack >= 0 | +10.0 ps after global route (estimated wires) | rel-c02ff05, 5_1_grt |
-| clk_fab | 2.5 ns | +575 ps (worst clk_fab path) after placement | rel-c02ff05, 3_place |
-| shift mode | 10 ns | after global route: setup -10.8 ps (reset pins' bound), hold +10.1 ps with the shift constraints of the current commit | rel-c02ff05, 5_1_grt |
-| throughput, records padded to whole beats | 16 bytes per cycle | 16.000 (unpadded: 1.000 beat per cycle, 15.095 bytes) | signoff bench, test=workload, test=unpadded |
+| clk_core at SS 0.63 V 100 C, func and bist | 1.25 ns, setup slack >= 0 | +0.1 ps after global route (global-route parasitics); not yet routed | rel-efa0a44, 5_1_grt |
+| hold at FF, func | slack >= 0 | +3.0 ps after global route | rel-efa0a44, 5_1_grt |
+| shift mode | 10 ns | setup -9.1 ps (TNS -175.5 ps) on the reset pins' 1.25 ns bound, hold +3.1 ps, after global route | rel-efa0a44, 5_1_grt |
+| throughput, records padded to whole beats | 16 bytes per cycle | 16.000 on the workload; 13.194 to 15.634 on rated traffic with arrays opened in step on every lane (a listed miss) | bench5-main, bench5-bursts |
 | idle latency, 16-byte record | at most 26 cycles | 24 (25 when the last byte gives two tokens) | signoff bench, test=latency |
 | BIST, all 20 macros | under 12,000 cycles | 5,161 | signoff bench, test=bist |
 | SLVT share | at most 28% of cells | 9.8% after placement | rel-c02ff05, check_vt |
-| scan | 16 chains within 5% | 16 chains of 1,591 to 1,592 flops | rel-c02ff05, check_floorplan |
-| outline | twice as wide as tall, 52% starting utilization | core 310.7 x 155.0 um, die 314.8 x 159.4 um, 52.2% at the floorplan | rel-c02ff05 |
-| size | about 48,000 cells (locked planned size 96,000) | 142,145 cells, of them 13,944 buffers | rel-c02ff05, synthesis |
-| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 97.7% lines, 96.5% branches; 29 of 30 and 18 of 20 | signoff-mut2 (design, bench, coverage, mutants) |
-| static IR drop | within 3% per rail | not run | |
-| DRC, LVS, antennas, routed timing, power | clean | not run: the block is not routed yet | |
+| scan | 16 chains within 5% | 16 chains of 1,591 to 1,592 flops, 21,777 of the shift paths within one clock leaf | rel-efa0a44 |
+| outline (frozen) | twice as wide as tall, 52% starting utilization | die 314.766 x 159.383 um (50,168 um2), core 310.662 x 154.980 um, 51.9% of synthesized area | rel-efa0a44 |
+| size | about 48,000 cells (locked planned size 96,000) | 142,145 cells after synthesis, 13,944 of them buffers | rel-efa0a44 |
+| hold buffers after the clock tree | | 2,571 (24,655 before the scan reorder) | rel-efa0a44 |
+| global route | no overflow | no overflow; M2 45.3%, M3 40.3%, M4 26.9% | rel-efa0a44 |
+| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 29 of 30 and 19 of 20 | bench4-bench, bench4-mutants |
+| logic checks | | size, structure, crossings, equiv pass on the global-routed netlist | so-logic2 |
+| detailed route, GDS, DRC, LVS, routed timing, power, static IR drop | clean, within 3% per rail | not finished: detailed route converges slowly (56,933, 8,288 and about 5,500 violations after iterations 0 to 2) | rel-efa0a44 |
+
+## Status
+
+The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is frozen. The
+release run met setup in func and bist after global route (+0.1 ps) with hold met at FF. The whole `signoff run`
+has not been run, because the detailed route of the release run had not converged when this commit was made.
+
+Closed:
+- specification, interface and review table (`doc/`), Murphi models of record order and the row pool, reference
+  model and case sets
+- RTL of the whole block at 16 lanes and 20 macros, frozen at commit c02ff05 with the outline
+- bench with twelve runs; `signoff run --only lock,design,bench,coverage,mutants` passes
+- flow to global route with scan swapped, stitched, and reordered by clock leaf after the tree; `signoff run
+  --early` passes on the placed database; size, structure, crossings and equivalence pass after global route
+- the project's own checks, each seen to fail on a planted fault (`runs/own_faults.rst`)
+
+Open (see `signoff/pending` and `runs/`):
+- detailed routing: about two hours or more at 8 threads, with M2 end-of-line and spacing rules taking most
+  iterations; a global-route layer setting that moves wires off M2 and M3 is being judged at global route
+- GDS, DRC, LVS, antennas, extracted timing in all modes, power and IR drop, gate-level simulation of the final
+  netlist, which all need the routed database
+- throughput on rated traffic with arrays opened in step on every lane (13.2 to 15.6 bytes per cycle, the burst
+  runs of `signoff/bursts.toml`); it needs deeper token buffering or a burst condition in the specification
+- the reset pins' 1.25 ns bound in shift mode (-9.1 ps after global route); `make eco` repairs it on the routed
+  database but has not run on one yet
+- the planned cell count: the locked planned size (96,000) is twice the requirements' estimate, and synthesis
+  gives about 128,000 logic cells
+- two mutant survivors and the Murphi case M3, which the bench cannot separate at the ports
+  (`runs/mutants.rst`)
+
+Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
+netlist), `scripts/reset_xcheck.py` (four-state reset simulation in Icarus), `scripts/check_floorplan.tcl`
+(outline, utilization, macros, pin sides and east pin order, scan chains), `scripts/check_vt.tcl` (SLVT share)
+and `flow/scripts/check_place.tcl`.
 
 ## Building and testing
 
@@ -37,24 +73,35 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/hualien_lex.toml --only lock,design,bench` (bench runs on the RTL), the flow through
-global placement with its placement checks (`make ci-place`), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants` (bench runs on the RTL,
+coverage and mutants), the burst runs (`make probe-bursts`, a listed miss, so their verdict reads OPEN), the flow
+through global placement with its placement checks (`make ci-place`), the four-state reset simulation, the scan
+shift simulation on the placed netlist and `signoff run --early` on the placed database.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
+| `make views` | hand-off views of the final database: netlist, LEF, SPEF, the three mode constraints and a Liberty model for each corner |
+| `make eco` | timing repair and incremental route of the routed database, as the flow variant `eco`, to GDS |
+| `make probe-bursts` | the burst runs of `signoff/bursts.toml` |
+| `make own-faults` | each own check on an input with a planted fault; passes only if every check fails there |
+| `make report-timing STAGE=... MODES=...` | the flow's timing summary of a stage in each mode |
+| `make images STAGE=...` | layout pictures of a stage |
 | `make model` | the Murphi models of record order and the row pool (needs `rumur`) |
 | `python3 model/make_cases.py` | regenerates the case sets in `tests/cases` from the reference model |
-| `python3 model/test_model.py` | self-test of the reference model |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is the sign-off of this block, and
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform), Yosys with read_slang, Verilator, Icarus
-Verilog, python3 and, for `make model`, rumur.
+Verilog, python3, Debian's libjemalloc2 for the route and ECO stages and, for `make model`, rumur.
+
+The detailed router's first iterations peak at about 44 GB. On a 48 GB machine the route stage needs swap
+(a 40 GB swap file served here); jemalloc returns the memory between batches, which glibc's allocator did not.
+The route stage takes about two hours at 8 threads.
 
 ## Documents
 
@@ -62,35 +109,3 @@ Verilog, python3 and, for `make model`, rumur.
 - `doc/interface.rst`: ports, registers, token format and the outcomes seen at the ports
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `runs/`: the run table and records of the runs that decided something
-
-## Status
-
-The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is placed at
-800 MHz in func and bist with positive estimated slack (+16.7 ps). After the clock tree and global route (no
-overflow) func setup is -9.2 ps and hold +10.0 ps on estimated wires. Detailed routing, GDS and the whole
-`signoff run` are open, and shift mode misses setup by 10.8 ps on the reset pins' bound.
-
-Closed:
-- specification, interface and review table (`doc/`), Murphi models of record order and the row pool, reference
-  model and case sets
-- RTL of the whole block at 16 lanes and 20 macros, with BIST collars, scan bypass of SRAM read data and
-  clock gates from the RTL
-- bench with twelve runs; `signoff run --only lock,design,bench,coverage,mutants` passes
-- flow through placement with scan swapped and stitched into 16 chains; `signoff run --early` passes on the
-  placed database; the project's floorplan, scan and SLVT checks pass
-
-Open (see `signoff/pending` and `runs/`):
-- detailed routing: a trial detailed route of an earlier database used 43.6 GB at 8 threads in its first
-  iteration and was stopped (run trial-0600), so the route stage needs a lower-memory setup before it can run
-  here
-- GDS, DRC, LVS, antennas, extracted timing in all modes, power and IR drop, gate-level simulation and
-  equivalence, which all need the routed database
-- the planned cell count: the locked planned size (96,000) is twice the requirements' estimate, and synthesis
-  gives about 128,000 logic cells
-- the reset pins' 1.25 ns bound in shift mode (-10.8 ps after global route, run rel-c02ff05)
-- about 24,600 hold buffers after the clock tree, from unbalanced macro clocks at the fast corner
-- mutant survivors that no test separates yet (listed in `runs/mutants.rst`)
-
-Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
-netlist), `scripts/reset_xcheck.py` (four-state reset simulation in Icarus), `scripts/check_floorplan.tcl` and
-`scripts/check_vt.tcl`.
