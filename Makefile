@@ -72,7 +72,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	touch $@
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
-	$(call stamp,$(RESULTS)/4_cts.odb $(SDC) $(SETTINGS))
+	$(call stamp,$(RESULTS)/4_cts.odb $(SDC) $(SETTINGS) flow/scripts/grt_pre.tcl)
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
