@@ -472,10 +472,13 @@ banks finish each element in half the time and wait for the stack macros.
 Scan chains
 ~~~~~~~~~~~
 
-In the trial (run trial-0600) the flops are stitched into 16 chains of 1,543
-to 1,544 flops, a spread far inside the 5% that the requirements allow (77
-flops). The chains are balanced by flop count and may cross lane
-boundaries, so the balance holds at any N_LANES.
+After global placement the flops are stitched into 16 chains of 1,591 to
+1,592 flops (run rel-efa0a44), a spread far inside the 5% that the
+requirements allow (80 flops). The chains are balanced by flop count and may
+cross lane boundaries, so the balance holds at any N_LANES. Once the clock
+tree is built, each chain keeps its flops but takes them leaf by leaf, so
+that 21,777 of about 25,450 shift paths start and end on one clock leaf and
+need no hold buffer.
 
 Clocks, resets and crossings
 ----------------------------
