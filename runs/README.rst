@@ -40,10 +40,19 @@ the design area of the flow's report, cells and the 20 macros.
      - 29,777
    * - rel-efa0a44
      - commit c02ff05 (frozen), flow of commit efa0a44
-     - detailed route, iteration 3 at this commit
+     - detailed route, stopped at 70% of iteration 3
      - +0.1
      - 0
      - +3.0
      - 0
-     - 6,095 after iteration 2
+     - 3,112 when stopped
      - 28,143
+   * - pass1-0cfbe98
+     - commit c02ff05 (frozen), clock tree of rel-efa0a44, global route of commit 0cfbe98
+     - GDS and the whole sign-off, router cut to two iterations
+     - -8.3 (sign-off, extracted)
+     - -9.0
+     - -4.2 (sign-off, extracted)
+     - 0
+     - 5,464 router violations; 59 DRC markers judged
+     - 28,142

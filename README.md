@@ -7,56 +7,63 @@ four 64-bit tokens to a beat. Every lane keeps its nesting stack in a 256x32 SRA
 form the reorder buffer. An AHB-Lite slave on the 400 MHz fabric clock holds configuration, counters and BIST
 results. All 20 macros have a March C- BIST collar, and the flops form 16 scan chains.
 
-![Placed block, run rel-c02ff05: stack macros in two rows, reorder banks in two columns at the east edge](runs/rel-c02ff05/placement.png)
+![Routed block, run pass1-0cfbe98: stack macros in pairs along the north and south edges, reorder banks at the east end](runs/pass1-0cfbe98/layout.png)
 
 ## Targets and results
 
-The RTL is frozen at commit c02ff05. Layout figures come from the release run rel-efa0a44 (flow of commit
-efa0a44, from an empty build folder), bench figures from the bench of commit 3760d5c. Run names refer to
-`runs/`. Timing before detailed routing uses estimated or global-route wires, so it is not sign-off timing.
+The RTL is frozen at commit c02ff05. Sign-off figures come from the first full pass pass1-0cfbe98: the release
+run's clock-tree database, global route with the layer setting of commit 0cfbe98, a detailed route cut to two
+iterations on purpose (5,464 router violations left), GDS, and the whole `signoff run` with extracted
+parasitics. Bench figures come from the bench of commit 3760d5c. Run names refer to `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS 0.63 V 100 C, func and bist | 1.25 ns, setup slack >= 0 | +0.1 ps after global route (global-route parasitics); not yet routed | rel-efa0a44, 5_1_grt |
-| hold at FF, func | slack >= 0 | +3.0 ps after global route | rel-efa0a44, 5_1_grt |
-| shift mode | 10 ns | setup -9.1 ps (TNS -175.5 ps) on the reset pins' 1.25 ns bound, hold +3.1 ps, after global route | rel-efa0a44, 5_1_grt |
+| clk_core at SS, func and bist | 1.25 ns, setup slack >= 0 | -8.3 ps on 2 endpoints (u_xbar.tok_ready) | pass1-0cfbe98, signoff slack |
+| hold at FF, every mode | slack >= 0 | -4.2 ps on 30 reorder bank write-data pins | pass1-0cfbe98, signoff slack |
+| shift mode setup | 10 ns, reset pins bounded to 1.25 ns | met | pass1-0cfbe98, signoff slack |
+| slew | 0.32 ns | 0.3215 ns at 2 pins | pass1-0cfbe98, signoff electrical |
+| static IR drop | within 3% per rail | VDD 4.37%, VSS 3.18% (reorder banks, north-east) | pass1-0cfbe98, signoff ir |
+| routing and DRC | clean | router leftovers of a two-iteration route; 59 DRC markers in rules that stock blocks keep clean | pass1-0cfbe98, signoff routing and drc |
 | throughput, records padded to whole beats | 16 bytes per cycle | 16.000 on the workload; 13.194 to 15.634 on rated traffic with arrays opened in step on every lane (a listed miss) | bench5-main, bench5-bursts |
 | idle latency, 16-byte record | at most 26 cycles | 24 (25 when the last byte gives two tokens) | signoff bench, test=latency |
 | BIST, all 20 macros | under 12,000 cycles | 5,161 | signoff bench, test=bist |
-| SLVT share | at most 28% of cells | 9.8% after placement | rel-c02ff05, check_vt |
+| SLVT share | at most 28% of cells | 9.8% (13,936 of 142,656 cells) | pass1-0cfbe98, check_vt |
 | scan | 16 chains within 5% | 16 chains of 1,591 to 1,592 flops, 21,777 of the shift paths within one clock leaf | rel-efa0a44 |
 | outline (frozen) | twice as wide as tall, 52% starting utilization | die 314.766 x 159.383 um (50,168 um2), core 310.662 x 154.980 um, 51.9% of synthesized area | rel-efa0a44 |
 | size | about 48,000 cells (locked planned size 96,000) | 142,145 cells after synthesis, 13,944 of them buffers | rel-efa0a44 |
 | hold buffers after the clock tree | | 2,571 (24,655 before the scan reorder) | rel-efa0a44 |
-| global route | no overflow | no overflow; M2 45.3%, M3 40.3%, M4 26.9% | rel-efa0a44 |
 | bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 29 of 30 and 19 of 20 | bench4-bench, bench4-mutants |
-| logic checks | | size, structure, crossings, equiv pass on the global-routed netlist | so-logic2 |
-| detailed route, GDS, DRC, LVS, routed timing, power, static IR drop | clean, within 3% per rail | not finished: detailed route converges slowly (56,933, 8,288 and about 5,500 violations after iterations 0 to 2) | rel-efa0a44 |
+
+The sign-off run of the first pass had not finished its LVS, gate-level simulation, RTL proof, goals and record
+checks when this commit was made, so it gives no verdict line here.
 
 ## Status
 
-The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is frozen. The
-release run met setup in func and bist after global route (+0.1 ps) with hold met at FF. The whole `signoff run`
-has not been run, because the detailed route of the release run had not converged when this commit was made.
+The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is frozen. A first
+full pass reached GDS and ran the whole `signoff run` in every mode at the slow and fast corners. Its misses are
+listed in `signoff/pending`, each with its figure, so the verdict reads OPEN. Most of them come from a detailed
+route that was stopped after two iterations so that the sign-off could run at all.
 
 Closed:
 - specification, interface and review table (`doc/`), Murphi models of record order and the row pool, reference
   model and case sets
 - RTL of the whole block at 16 lanes and 20 macros, frozen at commit c02ff05 with the outline
 - bench with twelve runs; `signoff run --only lock,design,bench,coverage,mutants` passes
-- flow to global route with scan swapped, stitched, and reordered by clock leaf after the tree; `signoff run
-  --early` passes on the placed database; size, structure, crossings and equivalence pass after global route
+- scan swapped, stitched and reordered by clock leaf after the tree; clock trees with the macros on the register
+  tree; global route without overflow
+- in the first full pass: lock, design, bench, coverage, mutants, size, structure, equivalence, crossings,
+  placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions and power pass
 - the project's own checks, each seen to fail on a planted fault (`runs/own_faults.rst`)
 
 Open (see `signoff/pending` and `runs/`):
-- detailed routing: about two hours or more at 8 threads, with M2 end-of-line and spacing rules taking most
-  iterations; a global-route layer setting that moves wires off M2 and M3 is being judged at global route
-- GDS, DRC, LVS, antennas, extracted timing in all modes, power and IR drop, gate-level simulation of the final
-  netlist, which all need the routed database
+- a converged detailed route: the release run's router took about three hours for three iterations at 8 threads
+  and was stopped at 3,112 violations; with the layer setting of commit 0cfbe98 the first two iterations left
+  21% and 34% fewer violations
+- setup (-8.3 ps, two crossbar endpoints) and hold (-4.2 ps, reorder bank write data) after extraction, and two
+  slew misses of 1.5 ps; `make eco` is written for them but has not run on a routed database
+- static IR drop of 4.37% on VDD at the reorder banks: the upper straps need to be denser over the east end
 - throughput on rated traffic with arrays opened in step on every lane (13.2 to 15.6 bytes per cycle, the burst
   runs of `signoff/bursts.toml`); it needs deeper token buffering or a burst condition in the specification
-- the reset pins' 1.25 ns bound in shift mode (-9.1 ps after global route); `make eco` repairs it on the routed
-  database but has not run on one yet
 - the planned cell count: the locked planned size (96,000) is twice the requirements' estimate, and synthesis
   gives about 128,000 logic cells
 - two mutant survivors and the Murphi case M3, which the bench cannot separate at the ports
