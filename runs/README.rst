@@ -1,6 +1,10 @@
 Runs
 ====
 
+signoff.csv holds the main figures of the run pass1-0cfbe98, written by
+`signoff run signoff/hualien_lex.toml --record`; the sign-off's record check
+compares later runs with it.
+
 Each row is one run of the flow or of a check that decided something. Its
 record, beside this file, gives the tool lines, the cause and the fix. Slack
 is in ps at the slow corner (setup) and the fast corner (hold), func mode,

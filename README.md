@@ -34,8 +34,10 @@ parasitics. Bench figures come from the bench of commit 3760d5c. Run names refer
 | hold buffers after the clock tree | | 2,571 (24,655 before the scan reorder) | rel-efa0a44 |
 | bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 29 of 30 and 19 of 20 | bench4-bench, bench4-mutants |
 
-The sign-off run of the first pass had not finished its LVS, gate-level simulation, RTL proof, goals and record
-checks when this commit was made, so it gives no verdict line here.
+The first pass ended with `SIGNOFF FAIL hualien_lex (not signed off): 22 passed; failed: routing, ir, drc, lvs,
+slack, electrical`; each failed check now has its row in `signoff/pending`. LVS traced 162 shorts and the
+router's checker 4,392 violations, both left by the two-iteration route. Power on the workload is 177.8 mW
+(142.3 mW of it the macros' assumed power).
 
 ## Status
 
@@ -51,8 +53,9 @@ Closed:
 - bench with twelve runs; `signoff run --only lock,design,bench,coverage,mutants` passes
 - scan swapped, stitched and reordered by clock leaf after the tree; clock trees with the macros on the register
   tree; global route without overflow
-- in the first full pass: lock, design, bench, coverage, mutants, size, structure, equivalence, crossings,
-  placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions and power pass
+- in the first full pass: lock, design, bench, coverage, mutants, gate-level simulation, size, structure,
+  equivalence, RTL proof, crossings, placement, grid, macros, parasitics, corners, clocks, sdc, constrained,
+  exceptions, power and goals pass
 - the project's own checks, each seen to fail on a planted fault (`runs/own_faults.rst`)
 
 Open (see `signoff/pending` and `runs/`):
