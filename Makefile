@@ -120,7 +120,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
   WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 $(ECO_STAMPS)/eco.sha: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
+	$(call stamp,$(RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_fix.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
 	test -e $(JEMALLOC) || { echo "eco: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }

@@ -32,10 +32,11 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 
 # floorplan
-# outline frozen with the RTL: 52% of the synthesized cell and macro area over the core, twice as wide as tall,
-# with the core's corners on the placement grid
-export DIE_AREA = 0 0 314.766 159.383
-export CORE_AREA = 2.052 2.160 312.714 157.140
+# outline frozen with the RTL: the die exactly twice as wide as tall at 52% of the synthesized cell and macro area
+# over the core. The core is the die less its margins (38 sites west, 8 rows south), snapped inwards to whole
+# sites (5,790) and rows (570)
+export DIE_AREA = 0 0 316.8 158.4
+export CORE_AREA = 2.052 2.160 314.712 156.060
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -18,7 +18,7 @@ set legalized [expr {[string match {3_[56]*} $::env(CHECK_ODB)] || [string match
 
 # outline and starting utilization
 set aspect [expr {[$die dx] / double([$die dy])}]
-if {abs($aspect - 2.0) > 0.04} { fail [format "die aspect %.3f, target 2.0" $aspect] }
+if {abs($aspect - 2.0) > 0.01} { fail [format "die aspect %.4f, target 2.0 within 0.01" $aspect] }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set channel [open [file join $::env(REPORTS_DIR) synth_stat.txt]]
 regexp {Chip area for module '\\hualien_lex': ([0-9.]+)} [read $channel] -> synth_area

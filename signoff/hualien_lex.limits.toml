@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+# planned size corrected from trial synthesis at 16 lanes (about 128,000 logic cells)
+cells = 130000
 
 [timing]
 max_delay_ns = 1.25
@@ -88,3 +89,14 @@ max = 26
 [[goal]]
 figure = "bench_bist_cycles"
 max = 11999
+
+# outline of the RTL frozen at c02ff05: 52% starting utilization, die twice as long west to east as north to south
+[[goal]]
+figure = "die_area_um2"
+max = 50200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

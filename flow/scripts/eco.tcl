@@ -23,13 +23,15 @@ proc eco_slack {label} {
 }
 eco_slack before
 
+# the timing here equals sign-off's (same extraction, one SPEF a corner), so the stage acts on real misses only;
+# its repair then aims at the margins below
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $::env(ECO_SETUP_MARGIN)]]
+  -slack_max 0]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $::env(ECO_HOLD_MARGIN)]]
+  -slack_max 0]]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::report "eco: $setup_misses setup endpoints below $::env(ECO_SETUP_MARGIN) ps, $hold_misses hold endpoints\
- below $::env(ECO_HOLD_MARGIN) ps, $electrical_misses slew and capacitance misses"
+utl::report "eco: $setup_misses setup endpoints and $hold_misses hold endpoints below 0 ps, $electrical_misses slew\
+ and capacitance misses"
 
 if {$setup_misses || $hold_misses || $electrical_misses} {
   set block [ord::get_db_block]
@@ -52,6 +54,13 @@ if {$setup_misses || $hold_misses || $electrical_misses} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+
+  # the flow's own hold pass, on these parasitics, with the ECO's margin and the extra margin at SRAM macro
+  # inputs that covers the new route below
+  set ::hold_target $::env(ECO_HOLD_MARGIN)
+  set ::hold_keep_parasitics 1
+  set ::hold_prefix eco_hold
+  source [file join $::env(FLOW_SCRIPTS) hold_fix.tcl]
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   eco_slack repaired
