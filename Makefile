@@ -170,13 +170,25 @@ scan-shift-final: $(ECO_STAMPS)/eco.done
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final VARIANT=eco
 
 # ci
+# the steps run one by one so that the count printed is the count that ran. The first failure stops the
+# rest, because the later steps read the placement.
+CI_STEPS := "signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants" \
+  "$(MAKE) --no-print-directory probe-bursts" \
+  "$(MAKE) --no-print-directory ci-place" \
+  "$(MAKE) --no-print-directory reset-xcheck" \
+  "$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_3_place_gp" \
+  "signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb"
+
 ci:
-	signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory probe-bursts
-	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_3_place_gp
-	signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb
+	@passed=0; total=0; for step in $(CI_STEPS); do total=$$((total + 1)); done; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if ! $$step; then \
+	    echo "ci: $$passed passed, 1 failed, $$((total - passed - 1)) not run (failed: $$step)"; exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 # burst traffic that meets the rated conditions but falls below 16 bytes per cycle. The miss stands in
 # signoff/pending, so the verdict is OPEN until the design is changed, and a new failure still fails.
