@@ -261,22 +261,28 @@ from a report, a review finding or a failing test.
      - 6,742 um2
    * - standard cells alone
      - 18,231 um2
-   * - core at 52% utilization (frozen)
-     - 310.662 x 154.980 um, 48,146 um2
-   * - die (frozen)
-     - 314.766 x 159.383 um, 50,168 um2
+   * - die (frozen), exactly twice as wide as tall
+     - 316.800 x 158.400 um, 50,181 um2
+   * - core, the die less its margins
+     - 312.660 x 153.900 um, 48,118 um2
+   * - starting utilization of cells and macros over the core
+     - 51.9%
 
-The outline is a rectangle twice as wide (west to east) as it is tall, and
-its area is set by 52% starting utilization of cells and macros over the
-core. The core's corners lie on the placement grid, 2.052 um from the west
-and east die edges, 2.160 um from the south edge and 2.243 um from the
-north edge.
+The die is a rectangle exactly twice as wide (west to east) as it is tall,
+with its area set by 52% starting utilization of cells and macros over the
+core. The core is the die less its margins, snapped inwards to the placement
+grid: 38 sites (2.052 um) from the west edge, 8 rows (2.160 um) from the
+south edge, 5,790 sites wide and 570 rows tall, which leaves 2.088 um at the
+east edge and 2.340 um at the north edge. An earlier outline made the core
+2:1 instead, and its margins gave a die of 314.766 x 159.383 um (aspect
+1.975). The macro and pin scripts read the outline from the database, so
+they follow it without settings of their own.
 
-The core height of 155.0 um holds a 42 um stack macro flush with the north
-edge, one flush with the south edge, and a middle band of about 71 um. The
-west strip takes 12% of the core width (about 37 um). The lane field runs
-from there to the reorder banks, about 211 um, in four macro pairs per row,
-so a lane slice is about 26 um wide.
+The core height of 153.9 um holds a 42 um stack macro flush with the north
+edge, one flush with the south edge, and a middle band of about 70 um. The
+west strip takes 12% of the core width (about 37.5 um). The lane field runs
+from there to the reorder banks, about 212 um, in four macro pairs per row,
+so a lane slice is about 26.5 um wide.
 
 Per-byte loop
 ~~~~~~~~~~~~~
