@@ -63,7 +63,9 @@
       "+test=bursts +burst_set=burst6",
       "+test=bursts +burst_set=burst8",
       "+test=bursts +burst_set=burst8_128",
-      "+test=bursts +burst_set=burst10"
+      "+test=bursts +burst_set=burst10",
+      "+test=bursts +burst_set=burst_mirror",
+      "+test=bursts +burst_set=burst_rounds"
     ]
   },
   "spec": "doc/interface.rst",

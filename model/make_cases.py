@@ -424,6 +424,39 @@ def burst_set(count=64, opens=5, spaces=24, length=160):
     return records
 
 
+def mirror_set(count=128, characters=133, nests=12):
+    # the two shapes alternate in groups of 16, so every lane takes them in turn and the closing run at the end of
+    # one record meets the opening run at the start of the next on all lanes at once
+    generator = random.Random(1608)
+    records = []
+    for index in range(count):
+        words = b""
+        while len(words) < characters:
+            words += generator.choice(WORDS) + b" "
+        text = b'"' + words[:characters] + b'"'
+        if index // 16 % 2 == 0:
+            text = b"[" + text + b"," + b"[" * (nests - 1) + b"]" * nests
+            label = "string then %d arrays" % nests
+        else:
+            text = b"[" * nests + b"]" * (nests - 1) + b"," + text + b"]"
+            label = "%d arrays then a string" % nests
+        records.append(Record(text, label, pad=True))
+    return records
+
+
+def rounds_set(rounds=3, zeros=79, strings=48, length=160):
+    # each round cuts 15 dense records, and three rounds stay under the bench's 50 failures, so the run ends with its
+    # rate
+    records = []
+    for _ in range(rounds):
+        for _ in range(16):
+            records.append(Record(b"[" + b",".join([b"0"] * zeros) + b"]", "%d zeros in an array" % zeros, pad=True))
+        for index in range(strings):
+            text = b'"' + (WORDS[index % len(WORDS)] + b" ") * length
+            records.append(Record(text[:length - 1] + b'"', "one string of %d bytes" % length, pad=True))
+    return records
+
+
 SETS = [
     ("workload", lambda: workload_set(1601, pad=True), 0x1000, DEPTH_LIMIT),
     ("unpadded", lambda: workload_set(1602, pad=False), 0x2000, DEPTH_LIMIT),
@@ -451,7 +484,13 @@ BURST_SETS = [
 ]
 SETS += [(name, lambda opens=opens, length=length: burst_set(opens=opens, length=length), tag_base, DEPTH_LIMIT)
          for name, opens, length, tag_base in BURST_SETS]
-RATED = ["workload", "burst"] + [name for name, _, _, _ in BURST_SETS]
+
+# token runs in step across record boundaries, and dense rounds that meet the 6-byte average only over the traffic
+SETS += [
+    ("burst_mirror", mirror_set, 0x0400, DEPTH_LIMIT),
+    ("burst_rounds", rounds_set, 0x0800, DEPTH_LIMIT),
+]
+RATED = ["workload", "burst", "burst_mirror", "burst_rounds"] + [name for name, _, _, _ in BURST_SETS]
 
 
 # output
