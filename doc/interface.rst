@@ -821,19 +821,87 @@ Throughput and latency
 Each lane lexes one byte per cycle, and a lane takes the first byte of its
 next record in the cycle after the last byte of the one before. The rated
 throughput is 16 bytes per clk_core cycle (12.8 GB/s at 800 MHz) at
-N_LANES = 16, under these conditions:
+N_LANES = 16. It is the sustained rate on the workload, which is traffic
+with these properties:
 
 * the source offers a beat in every cycle and interleaves beats of up to one
   open record per lane, in turn,
 * records are 96 to 160 bytes long and padded with spaces to whole beats,
-* the records average at least 6 bytes per token,
+* every record, padding included, averages at least 6 bytes per token on
+  its own, and an average over the traffic does not count,
+* record lengths and contents are mixed, so that runs of tokens in
+  different lanes do not line up,
 * m_axis_tready is high.
 
 The figure counts JSON bytes accepted at the west port per clk_core cycle
-over the steady part of such traffic, padding spaces included. On the same
+over the steady part of the traffic, padding spaces included. On the same
 traffic without padding the west port must accept one beat per cycle in the
 steady part. Because a partial last beat carries fewer than 16 bytes, the
-byte rate on unpadded records is lower.
+byte rate on unpadded records is lower. The testbench workload (test=workload)
+goes beyond these properties. One record in ten is dense (under 3 bytes per
+token), and 20 of its 160 records average under 6 bytes per token, but they
+fall on different lanes at different times, and the run gives 16.000 bytes
+per cycle (``signoff run signoff/hualien_lex.toml --only design,bench`` at
+commit 96027f7).
+
+Traffic that keeps every lane in step is outside the rating, even where each
+record meets the other properties. Records of one length keep the lanes one
+cycle apart, so where records end and begin with runs of brackets, the runs
+of all lanes overlap. The four reorder banks take at most four tokens per
+cycle, each lane holds seven tokens ahead of them, and a lane that stops on
+a full token FIFO never makes up the lost cycle, so the rate falls. Such
+traffic is lexed correctly at the lower rate. The burst runs of the
+testbench (signoff/bursts.toml) measure it. The figures below are from
+``signoff run signoff/bursts.toml --only design,bench`` at commit 96027f7,
+except that of burst, which test=unpadded of the main testbench measures in
+the same run as the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 14 22
+
+   * - case set
+     - records, all lanes in step
+     - bytes per token
+     - bytes per cycle
+   * - burst
+     - 5 arrays around whitespace and a string, 160 bytes
+     - 14.55
+     - 16.000
+   * - burst6
+     - as burst with 6 arrays
+     - 12.31
+     - 15.634
+   * - burst8
+     - as burst with 8 arrays
+     - 9.41
+     - 13.676
+   * - burst8_128
+     - as burst8 in 128-byte records
+     - 7.53
+     - 13.194
+   * - burst10
+     - as burst with 10 arrays
+     - 7.62
+     - 13.342
+   * - burst_mirror
+     - An array holding a string of 133 characters and then 11 nested
+       arrays, alternating on every lane with its mirror image, 160 bytes
+       and 25 tokens each. Every boundary from the first shape to the
+       second gives a run of 47 tokens in 48 bytes.
+     - 6.40
+     - 11.711
+   * - burst_rounds
+     - Three rounds of 16 arrays of 79 zeros (81 tokens in 160 bytes), one
+       on each lane, followed by 48 strings of 160 bytes.
+     - 7.62 over the traffic, 1.98 in the dense records
+     - 9.729, with 45 records cut
+
+The dense records of burst_rounds break the per-record average. The 15
+younger dense tapes of a round need 315 rows against the 124 of the
+`No-loss limits`_, so the cut rule cuts 15 of the 16 dense records of every
+round, after 28 to 44 of their 81 tokens. The rate of that run counts the
+dropped beats of the cut records as accepted.
 
 The idle latency is counted in clk_core cycles from the edge at which the
 west port accepts the only beat of a 16-byte record to the edge at which the
