@@ -217,6 +217,32 @@ of M1 to M5, with the bench of commit c032878.
      - The cut closes the lane's last row only when that row belongs to
        the cut record.
      - Murphi message model, pass. test=cut, pass (as M1).
+   * - C1
+     - Record A, an array holding a 133-character string and 11 nested
+       arrays (160 bytes, 25 tokens), alternates on every lane with its
+       mirror image B, and the lanes run in step. Each boundary from A to B
+       gives a run of 47 tokens in 48 bytes on every lane, and about 515
+       tokens queue against four bank writes per cycle, 32 per lane. A lane
+       token store for 32 exceeds the size bar.
+     - high
+     - None within the size bar. The token store stays at four entries and
+       the RTL stays frozen. The rated rate is the sustained rate on the
+       workload, whose lengths and contents keep token runs from lining up
+       across lanes, and the in-step burst runs stay as listed misses.
+     - Burst runs at commit 96027f7, listed miss. burst_mirror 11.711 bytes
+       per cycle, burst6 to burst10 13.194 to 15.634.
+   * - C2
+     - Rounds of 16 arrays of 79 zeros (81 tokens in 160 bytes) in step on
+       every lane, each followed by 48 strings of 160 bytes, average 7.6
+       bytes per token over the traffic. The 15 younger dense tapes of a
+       round need 315 rows against the 124 of the no-loss limits.
+     - high
+     - The 6-byte average applies to each record, so a 160-byte record has
+       at most 26 tokens and 7 rows, and one such record on each of the 15
+       other lanes holds at most 105 rows.
+     - Burst runs at commit 96027f7, listed miss. burst_rounds cuts 15 of the
+       16 dense records in each of three rounds and gives 9.729 bytes per
+       cycle, dropped beats included.
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no
