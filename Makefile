@@ -193,7 +193,7 @@ ci:
 # burst traffic that meets the rated conditions but falls below 16 bytes per cycle. The miss stands in
 # signoff/pending, so the verdict is OPEN until the design is changed, and a new failure still fails.
 probe-bursts:
-	signoff run signoff/bursts.toml --only design,bench --out build/bursts -j 3
+	signoff run signoff/bursts.toml --only design,bench --out build/probe-bursts -j 2
 
 # placement gate
 ci-place: $(STAMPS)/global_place.done
