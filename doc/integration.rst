@@ -7,83 +7,48 @@ the tape writer. It runs at 800 MHz on clk_core, with an AHB-Lite slave on
 the 400 MHz clk_fab, memory BIST on its 20 SRAM macros and 16 scan chains.
 The chip places eight copies. The ports, registers and the rules that the
 DMA and the tape writer must keep are those of the Hualien-LEX interface
-document.
+document, and this note adds what chip integration needs beyond them.
 
-Deliverables
-------------
-
-The hand-off database is the ECO variant of the flow. ``make eco`` repairs
-timing and slew on the routed database, routes it again and takes it to
-GDS, and ``make views`` then writes the other views from it into its views
-folder. The paths below are relative to
-``build/flow/results/asap7/hualien_lex/eco``.
-
-=============  ===========================  ============================================
-view           file                         written by
-=============  ===========================  ============================================
-GDS            6_final.gds                  the flow's GDS merge, in ``make eco``
-netlist        views/hualien_lex.v          write_verilog
-LEF            views/hualien_lex.lef        write_abstract_lef -bloat_occupied_layers
-SPEF           views/hualien_lex.spef       copy of the final stage's extraction
-constraints    views/hualien_lex_func.sdc   copies of the three mode constraints
-               views/hualien_lex_bist.sdc
-               views/hualien_lex_shift.sdc
-Liberty, slow  views/hualien_lex_slow.lib   write_timing_model
-Liberty, fast  views/hualien_lex_fast.lib   write_timing_model
-=============  ===========================  ============================================
-
-Each Liberty model is written in an OpenROAD session of its own, because
-with both corners loaded the fast model takes the slow corner's delays. The
-model is timed in func mode with propagated clocks on the extracted wires.
-Its inputs have ideal drive and its clocks zero source latency, so the
-chip's own drivers and clock latency apply where the model is used. The
-bist and shift modes are not in the models, and the chip can time them
-from the netlist, the SPEF and the mode constraints.
-
-The constraints are in ps. They source the helper of the installed
-``signoff`` command, which refers each port delay to the mean clock arrival
-at the block's port registers in the loaded layout, so they can be read
-only where that command is installed. The func and bist constraints hold
-scan_mode and scan_en at 0 when SIGNOFF_MODE is set in the environment, as
-at sign-off, and otherwise cut the paths from those two pins, as the flow
-reads them. The shift constraints set both pins to 1.
-
-The SRAM macros are the kit's fakeram7_256x32 and fakeregfile_128x64. The
-GDS merge accepts them as empty cells (GDS_ALLOW_EMPTY), and their timing
-rests on a typical view with a 10% derate, so figures that depend on them
-are estimates.
+Figures measured on the layout come from run rel-b230881 (its eco variant,
+which is the hand-off database) unless another run is named. That run was
+made with the earlier outline of 314.766 x 159.383 um. The outline below is
+the one in the flow settings now, and the release run with it is not yet
+complete.
 
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze from 52% utilization and is twice as
-wide (west to east) as it is tall.
+The die is exactly twice as wide (west to east) as it is tall. Its area
+comes from 52% starting utilization of the frozen synthesis.
 
-===========================  ==================================================
-die                          314.766 x 159.383 um (50,168 um2)
-core                         310.662 x 154.980 um
-core inset from the die      2.052 um west and east, 2.160 um south, 2.243 um north
-===========================  ==================================================
+===================  ====================================================
+die                  316.8 x 158.4 um (50,181 um2)
+core                 312.66 x 153.9 um, 5,790 sites by 570 rows
+core origin          (2.052, 2.160) um from the die's south-west corner
+core inset           2.052 um west, 2.088 um east, 2.160 um south,
+                     2.340 um north
+===================  ====================================================
 
-A neighbour abuts the north edge, which has no pin. The other pins are
-0.024 um wide and 0.2 um long at the die boundary, and keep 4 um from the
-die corners.
+A neighbour abuts the north edge, which has no pin. Every signal pin is a
+0.024 um by 0.2 um shape at the die boundary, and no pin lies within 4 um of
+a die corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 70 16
+   :widths: 16 68 16
 
    * - edge
      - pins
      - layer
    * - west
-     - The west stream (163 pins), north to south: s_axis_tvalid,
-       s_axis_tready, s_axis_tlast, s_axis_tuser[0] to [15], then for each
-       byte k from 0 to 15, s_axis_tkeep[k] followed by s_axis_tdata bits
-       8k to 8k+7.
+     - The west stream (163 pins) spread evenly, north to south:
+       s_axis_tvalid, s_axis_tready, s_axis_tlast, s_axis_tuser[0] to
+       [15], then for each byte k from 0 to 15, s_axis_tkeep[k] followed by
+       s_axis_tdata bits 8k to 8k+7.
      - M4
    * - east
-     - The east stream (307 pins) in token order, below.
+     - The east stream (307 pins) spread evenly in token order, given
+       below.
      - M4
    * - south, centre
      - The AHB-Lite pins (94) in two halves around rst_fab_n, clk_fab,
@@ -95,42 +60,80 @@ die corners.
        die width from the west.
      - M5
 
-South pins sit on a 0.192 um slot pitch and clear the macros at the south
-core edge by 2 um. The tape writer receives the east pins in this order,
-north to south:
+South pins sit on a 0.192 um slot pitch and keep 2 um clear of the macros at
+the south core edge.
+
+East pin order
+~~~~~~~~~~~~~~
+
+The tape writer receives the east pins in the order below, counted from the
+south. Each group runs from its highest bit down.
 
 ===============  ==============================================================
-pins from north  signals
+pins             signals
 ===============  ==============================================================
-1 to 3           m_axis_tvalid, m_axis_tready, m_axis_tlast
-4 to 19          m_axis_tuser[0] to [15]
-20 to 91         token 0: m_axis_tkeep[0] to [7], then m_axis_tdata[0] to [63]
-92 to 163        token 1: m_axis_tkeep[8] to [15], then m_axis_tdata[64] to [127]
-164 to 235       token 2: m_axis_tkeep[16] to [23], then m_axis_tdata[128] to [191]
-236 to 307       token 3: m_axis_tkeep[24] to [31], then m_axis_tdata[192] to [255]
+1 to 72          token 3: m_axis_tdata[255] to [192], m_axis_tkeep[31] to [24]
+73 to 144        token 2: m_axis_tdata[191] to [128], m_axis_tkeep[23] to [16]
+145 to 216       token 1: m_axis_tdata[127] to [64], m_axis_tkeep[15] to [8]
+217 to 288       token 0: m_axis_tdata[63] to [0], m_axis_tkeep[7] to [0]
+289 to 304       m_axis_tuser[15] to [0]
+305 to 307       m_axis_tlast, m_axis_tready, m_axis_tvalid
 ===============  ==============================================================
 
-In run rel-c02ff05 these pins lie from 155.388 um (m_axis_tvalid) down to
-3.996 um (m_axis_tdata[255]) above the south-east die corner. ``make
-pin-order`` writes the list with each pin's offset and layer to
-``build/flow/reports/asap7/hualien_lex/base/pin_order.txt``.
+``make pin-order`` reads the final layout of the eco variant and writes
+``build/flow/reports/asap7/hualien_lex/eco/east_pin_order.txt``. After two
+comment lines (the generating script and target, the source database and the
+die size), the file holds one row per pin with its index from the south, its
+name, its layer and the x and y of its centre in um from the south-west die
+corner. The file is written only when every east stream pin is on the east
+edge in the order above, no other pin is there and no two pins share a
+position. The script otherwise stops with the misplaced pins named. A
+database other than the default is named by CHECK_ODB, a path or a file name
+under the variant's results folder.
+
+In run rel-b230881 the east pins run from 3.996 um (m_axis_tdata[255]) to
+155.388 um (m_axis_tvalid) above the south-east die corner.
 
 Power
 -----
 
-The supply nets are VDD and VSS. The block's supply pins are its M8 and M9
-straps, 1.6 um wide at a pitch of 10.8 um. Below them the grid has M7, M6
-and M5 straps at 5.4 um, extra M5 straps over each macro, and standard cell
-rails on M1 and M2 (the plan, section Power grid).
+The supply nets are VDD and VSS at a nominal 0.7 V. The block's supply pins
+are its M9 and M8 straps, which cover the core in a mesh. M9 straps run
+south to north over the core height and M8 straps run west to east over the
+core width.
 
-Static IR drop must stay within 3% per rail (21 mV at the nominal 0.7 V),
-measured from the block's M8 and M9 pins. The drops of the block and of the
-chip grid add, so the chip grid above those pins is budgeted by chip
-integration. The sign-off run's drop figure is in the README's target
-table.
+=====  ======  =======  ========  ====================================================
+net    layer   width    pitch     first strap centre
+=====  ======  =======  ========  ====================================================
+VSS    M9      1.6 um   10.8 um   2.0 um east of the core's west edge (x = 4.052 um)
+VDD    M9      1.6 um   10.8 um   2.0 um east of each VSS strap (x = 6.052 um)
+VSS    M8      1.6 um   10.8 um   2.0 um north of the core's south edge (y = 4.160 um)
+VDD    M8      1.6 um   10.8 um   2.0 um north of each VSS strap (y = 6.160 um)
+=====  ======  =======  ========  ====================================================
 
-The SRAM models carry no power, and the macros are assumed to draw the
-estimates below.
+Below them the grid has M7, M6 and M5 straps at 5.4 um, extra M5 straps at
+2.7 um over each macro, and standard cell rails on M1 and M2 (the Hualien-LEX
+design plan, section Power grid). The number of straps follows the outline
+and is given by the LEF.
+
+Static IR drop must stay within 3% per rail (21 mV) for the block and the
+chip grid together, because the drops of the two levels add. The block's own
+drop is measured from its M9 pins, each held at the ideal supply, with the
+power of the workload run (177.8 mW, 142.3 mW of it the macros). The chip
+grid from the supply bumps to the block's M9 straps may use the rest.
+
+=====  ===============================  =====================================
+rail   block's own drop (rel-b230881)   left for the chip grid
+=====  ===============================  =====================================
+VDD    1.17% (8.18 mV, estimate)        1.83% (12.8 mV)
+VSS    1.05% (7.32 mV, estimate)        1.95% (13.7 mV)
+=====  ===============================  =====================================
+
+The worst drop is at the reorder banks in the east strip (VDD at reorder
+bank 2, VSS at bank 0). The chip grid must reach every M9 strap, because a
+strap fed from further away raises the block's share above these figures.
+The SRAM models carry no power, so the figures rest on this assumed macro
+power:
 
 ==================================  =====  ======================
 macro                               count  power each (estimate)
@@ -143,27 +146,50 @@ Routing over the block
 ----------------------
 
 Signals inside the block route on M2 to M7, and the cells' pins are on M1.
-M8 and M9 carry power only. The LEF is written with
--bloat_occupied_layers, so each layer that holds a shape of the block,
-which is M1 to M9, is one obstruction the size of the whole block. The top
-level can therefore route over the block only on layers above M9, where the
-chip's plan has any.
+M8 and M9 carry power only. The LEF is written with -bloat_occupied_layers,
+so every layer that holds a shape of the block, M1 to M9, is obstructed over
+the whole block, and chip wiring cannot cross it on these layers. The
+obstructions cover the extent of the drawn shapes, which in run rel-b230881
+stopped 1.374 um short of the north die edge. That strip lies inside the
+outline and must be kept free of chip wiring as well.
 
-Clocks, resets and port timing
-------------------------------
+Clocks
+------
 
 clk_core runs at 800 MHz (1.25 ns) and clk_fab at 400 MHz (2.5 ns), and the
-two are asynchronous. Setup uncertainty is 30 ps on clk_core and 75 ps on
-clk_fab, and hold uncertainty is 10 ps on both. In shift mode the tester
-drives both clock pins from one 100 MHz source.
+two are asynchronous. Both pins are on M5 at the south edge centre. Setup
+uncertainty is 30 ps on clk_core and 75 ps on clk_fab, and hold uncertainty
+is 10 ps on both. In shift mode the tester drives both clock pins from one
+100 MHz source.
 
-In the routed base variant of the release run (run rel-b230881) the clock
-latency was 376 ps and the skew 72 ps at the slow corner.
+The table gives the insertion delay from each clock pin to the register
+clock pins inside the block (25,008 on clk_core, 465 on clk_fab, the macros
+aside), from the sign-off timing of run rel-b230881 in func mode, in ps.
+Skew is the spread between the earliest and the latest register.
+
+=========  ======  ==========  ==========  ==========  =======
+clock      corner  mean        earliest    latest      skew
+=========  ======  ==========  ==========  ==========  =======
+clk_core   SS      376.9       337.6       407.8       70.2
+clk_core   TT      277.3       245.5       300.3       54.8
+clk_core   FF      221.3       194.8       242.2       47.4
+clk_fab    SS      123.9       115.5       130.7       15.2
+clk_fab    TT      91.1        83.5        98.0        14.5
+clk_fab    FF      73.2        65.9        80.4        14.5
+=========  ======  ==========  ==========  ==========  =======
+
+The Liberty models contain this insertion delay in their arcs. The port
+budgets below count from the mean arrival at the block's port registers, so
+the chip tree must reach the block's clock pins earlier than its own
+registers by about the mean insertion delay of the corner.
+
+Port timing
+-----------
 
 The external delays below are the largest that the block allows, counted
-from the mean clock arrival at its port registers. The smallest is 0 on
-all ports. At sign-off each input is driven by a BUFx4_ASAP7_75t_R and
-each output carries 4 fF.
+from the mean clock arrival at its port registers. The smallest is 0 on all
+ports. At sign-off each input is driven by a BUFx4_ASAP7_75t_R and each
+output carries 4 fF.
 
 =================================  ========  =====  ======  ============================
 interface                          clock     input  output  neighbour
@@ -179,11 +205,15 @@ Delays are in ps. The BIST and scan budgets are 40% of their period. In
 shift mode the functional ports are also held to 40% of the 10 ns tester
 period.
 
+Resets
+------
+
 Both resets are active low and asserted asynchronously. Each domain has a
 reset synchronizer, which releases the domain at the third rising edge of
-its clock after the pin rises. The chip must hold each reset
-low for at least the minimum below, with its clock running throughout.
-Either reset can come alone, or both in any order.
+its clock after the pin rises. The chip must hold each reset low for at
+least the minimum of the Hualien-LEX interface document (section Resets),
+with its clock running throughout. Either reset can come alone, or both in
+any order.
 
 ==========  =================  ==================================================
 reset       minimum low        clears
@@ -193,57 +223,180 @@ rst_fab_n   8 clk_fab cycles   the register file, while the core keeps running
                                on its last configuration
 ==========  =================  ==================================================
 
-The west port accepts nothing after power-up or rst_fab_n until software
-has written CTRL.APPLY and the core has acknowledged the configuration (the
+After power-up or rst_fab_n the west port accepts nothing until software has
+written CTRL.APPLY and the core has acknowledged the configuration (the
 interface document, section Configuration). After rst_core_n the DMA must
 start again with the first beat of a record, and the tape writer must
 discard a tape whose tlast beat had not been transferred by the first
 clk_core edge after the reset fell (the interface document, section
 rst_core_n).
 
+Registers
+---------
+
+The AHB-Lite slave decodes a 4 KB window (ahb_haddr[11:0]) of 32-bit
+registers, which takes word transfers only and answers other sizes with
+ERROR. Bursts are decoded as single transfers. The register map, the reset
+values and the response of every access are those of the interface
+document, section Registers.
+
+Throughput and latency
+----------------------
+
+The rated throughput is 16 bytes per clk_core cycle (12.8 GB/s), sustained
+on the workload that the interface document states (section Throughput and
+latency): records of 96 to 160 bytes, each averaging at least 6 bytes per
+token and padded with spaces to whole beats, with lengths and contents mixed
+so that token runs do not line up across lanes. The sign-off bench of run
+rel-b230881 measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
+on the same records unpadded, at one beat per cycle.
+
+Traffic in which every lane meets a run of tokens in the same cycles falls
+below the rated figure. This happens, for example, when all records have
+one length and open and close several arrays at their boundaries. The four
+reorder bank write ports take four tokens per cycle, each lane stores seven,
+and a lane never makes up a lost cycle. Such burst runs gave 13.194 to 15.634
+bytes per cycle (run bench5-bursts). Back-pressure on the west port then
+slows the DMA, and no data is lost.
+
+With all lanes idle and the record oldest, the last token of a 16-byte
+record leaves the east port 24 clk_core cycles after its beat is accepted,
+against a bound of 26 (the sign-off bench of run rel-b230881). It leaves one
+cycle later when the last byte gives two tokens (the Hualien-LEX design
+plan, section Pipeline and latency).
+
 Test
 ----
 
-The flops form 16 scan chains, from scan_in[c] to scan_out[c], balanced by
-flop count to within 5%. The chains exist only in the netlist, since the
-RTL drives scan_out low, and their lengths are those of the scan insertion
-report. In shift both clocks run at 100 MHz from the tester. The clk_fab
-flops sit in one chain, which passes to the clk_core flops through a
-lockup latch.
+Scan
+~~~~
 
 scan_mode is static, high for the whole of a scan test and low otherwise.
 It bypasses both reset synchronizers, so the tester drives the resets
-directly and holds them still through shift. It also replaces each macro's
-read data by a flop, so capture does not depend on SRAM contents. scan_en
-high shifts and low captures, and it is the test enable of the clock
-gates. The three timed modes hold both pins constant (low in func and bist,
-high in shift).
+directly, and it replaces each macro's read data by a flop, so capture does
+not depend on SRAM contents. A scan test runs as follows:
+
+1. Set scan_mode high. The resets then act directly, so hold rst_core_n and
+   rst_fab_n high while shifting.
+2. With scan_en high, clock both clk_core and clk_fab from the tester at
+   up to 100 MHz for the length of the longest chain (1,592 cycles) to load
+   the chains from scan_in.
+3. Set scan_en low and apply the capture clocks.
+4. Set scan_en high again and shift the response out of scan_out while the
+   next pattern shifts in.
+
+scan_en is also the test enable of the clock gates. The shift simulation of
+the final netlist of run rel-b230881 gave these chains. Every ASAP7 scan
+flop drives its successor from QN, so a chain of odd length delivers its
+data inverted.
+
+========  =======  =========  =========================================
+chains    flops    inverted   notes
+========  =======  =========  =========================================
+0 to 8    1,592    no
+9         1,592    no         holds the clk_fab flops and the lockup
+                              latch between them and clk_core flops
+10 to 15  1,591    yes
+========  =======  =========  =========================================
+
+BIST
+~~~~
 
 A BIST run tests all 20 macros at once with March C- at the clk_core rate
-and must end within 11,999 clk_core cycles (about 5,160 in this design). It
-is requested from the pin or over AHB.
+and ends within 11,999 clk_core cycles. The sign-off bench of run
+rel-b230881 measured 5,161 cycles. A run proceeds as follows:
 
-===============================  =====================================================
-pin or register                  function
-===============================  =====================================================
-bist_start                       request on a change from 0 to 1
-bist_done                        high from the end of a run until the next run starts
-bist_fail                        high when a macro failed in the last run
-CTRL (0x004), bit 1 BIST_START   request, as the pin
-BIST_STATUS (0x020)              [0] DONE, [1] FAIL, [2] RUNNING, [3] REFUSED
-BIST_RESULT (0x024)              [15:0] stack macro of lane 0 to 15,
-                                 [19:16] reorder bank 0 to 3
-===============================  =====================================================
+1. Hold scan_mode and scan_en low and keep the west stream idle
+   (s_axis_tvalid low) with every tape sent.
+2. Raise bist_start, or write 1 to CTRL.BIST_START over AHB. The pin is
+   sampled from the third clk_core edge after rst_core_n rises, so a pulse
+   must last past that edge.
+3. The block closes the west port and checks that its data path is
+   empty. If it is not, the request is refused, BIST_STATUS.REFUSED is set
+   and the traffic continues unchanged.
+4. During the run bist_done is low, BIST_STATUS.RUNNING is set, and
+   s_axis_tready and m_axis_tvalid are low.
+5. At the end bist_done rises, bist_fail shows whether any macro failed,
+   and BIST_RESULT names the failing macros (the interface document,
+   section BIST).
 
-The bist mode is timed with an idle west stream (s_axis_tvalid low), as at
-wafer sort. The block starts a run only when its data path is empty.
-Otherwise it refuses the request, sets REFUSED and leaves the traffic as it
-was. While a run is in progress s_axis_tready and m_axis_tvalid are low
-(the interface document, section BIST).
+A pin held high gives one run, so bist_start must fall and rise again for
+the next. The bist mode is timed with s_axis_tvalid held low, as at wafer
+sort.
+
+Views
+-----
+
+The hand-off database is the eco variant of the flow. ``make eco`` repairs
+timing and slew on the routed database, routes it again and takes it to
+GDS. ``make views`` then writes every view from that final database into
+``build/flow/results/asap7/hualien_lex/eco/views``. Each corner is written
+in an OpenROAD session of its own, because with both corners loaded the
+fast model takes the slow corner's clock to output. The slow session also
+writes the views that do not depend on a corner.
+
+=============  ===========================  ============================================
+view           file                         source
+=============  ===========================  ============================================
+GDS            hualien_lex.gds              copy of the final GDS merge of ``make eco``
+netlist        hualien_lex.v                write_verilog, without fill, tap and decap
+LEF            hualien_lex.lef              write_abstract_lef -bloat_occupied_layers
+SPEF           hualien_lex.spef             copy of the final stage's extraction
+constraints    hualien_lex_func.sdc         copies of the three mode constraints
+               hualien_lex_bist.sdc
+               hualien_lex_shift.sdc
+Liberty, SS    hualien_lex_slow.lib         write_timing_model in the slow session
+Liberty, FF    hualien_lex_fast.lib         write_timing_model in the fast session
+=============  ===========================  ============================================
+
+The Liberty models are timed in func mode with propagated clocks on the
+extracted wires and with the block's OCV derates. They are written from the
+functional constraints without set_driving_cell, because write_timing_model
+would otherwise count the sign-off driver of each input, the clock pins
+included, into every arc. The models' inputs are ideal and their clocks have
+zero source latency, so the chip's own drivers and clock latency apply where
+the models are used. The bist and shift modes are not in the models, and the
+chip can time them from the netlist, the SPEF and the mode constraints.
+
+The constraints are in ps. They source the helper of the installed
+``signoff`` command, which refers each port delay to the mean clock arrival
+at the block's port registers in the loaded layout, so they can be read only
+where that command is installed. The func and bist constraints hold
+scan_mode and scan_en at 0 when SIGNOFF_MODE is set in the environment, as
+at sign-off, and otherwise cut the paths from those two pins, as the flow
+reads them. The shift constraints set both pins to 1.
+
+The SRAM macros are the kit's fakeram7_256x32 and fakeregfile_128x64. The
+GDS merge accepts them as empty cells, and their timing rests on a typical
+view with a 10% derate, so figures that depend on them are estimates.
 
 Status
 ------
 
-The sign-off verdict and the open items are in the README (section Status)
-and in the sign-off's pending list. The views of the release run rel-b230881
-were built from its ECO database with ``make views``.
+The block is not signed off. In the whole ``signoff run`` on the eco variant
+of run rel-b230881 only the slack check misses its target. These items are
+open and stand in the sign-off's pending list with their figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - item
+     - figure
+     - run
+   * - hold at FF, every mode
+     - -7.1 ps on 5 of 52,195 endpoints, all at SRAM macro input pins
+     - rel-b230881
+   * - throughput with token runs in step on every lane
+     - 13.194 to 15.634 bytes per cycle against 16
+     - bench5-bursts
+   * - bench against mutants
+     - two mutant survivors, and the Murphi case M3 not caught at the ports
+     - bench4-mutants
+
+Some parts of the hand-off are not judged by the sign-off command. The
+Liberty models and the LEF are not compared with the layout. No ATPG pattern
+set or fault coverage is delivered, and the chains are checked by the shift
+simulation alone. The IR drop and the SRAM timing rest on assumed macro
+power and a typical-only SRAM view. The views script in its present form was
+run on the eco database of run rel-b230881.
