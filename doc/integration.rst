@@ -252,12 +252,16 @@ rel-b230881 measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
 on the same records unpadded, at one beat per cycle.
 
 Traffic in which every lane meets a run of tokens in the same cycles falls
-below the rated figure. This happens, for example, when all records have
-one length and open and close several arrays at their boundaries. The four
+below the rated figure. This happens, for example, when all records have one
+length and open and close several arrays at their boundaries. The four
 reorder bank write ports take four tokens per cycle, each lane stores seven,
-and a lane never makes up a lost cycle. Such burst runs gave 13.194 to 15.634
-bytes per cycle (run bench5-bursts). Back-pressure on the west port then
-slows the DMA, and no data is lost.
+and a lane never makes up a lost cycle. Such burst runs gave 11.711 to
+15.634 bytes per cycle, and the west port holds the DMA back meanwhile.
+Rounds of dense records in step on every lane can also exceed the no-loss
+limits of the interface document (section Contention), and the block then
+cuts records. In three such rounds 15 of 16 records were cut in each round,
+at 9.729 bytes per cycle. These figures come from the burst runs of commit
+96027f7 (``signoff run signoff/bursts.toml --only design,bench``).
 
 With all lanes idle and the record oldest, the last token of a 16-byte
 record leaves the east port 24 clk_core cycles after its beat is accepted,
@@ -388,8 +392,9 @@ open and stand in the sign-off's pending list with their figures:
      - -7.1 ps on 5 of 52,195 endpoints, all at SRAM macro input pins
      - rel-b230881
    * - throughput with token runs in step on every lane
-     - 13.194 to 15.634 bytes per cycle against 16
-     - bench5-bursts
+     - 11.711 to 15.634 bytes per cycle against 16, and 9.729 with
+       records cut on dense rounds
+     - burst runs of commit 96027f7
    * - bench against mutants
      - two mutant survivors, and the Murphi case M3 not caught at the ports
      - bench4-mutants
