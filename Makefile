@@ -233,10 +233,12 @@ report-timing:
 congestion:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/congestion.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=congestion_$(STAGE)
 
-pin-order: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/pin_order.tcl) CHECK_ODB=$(STAGE).odb \
-	  PIN_ORDER_FILE=$(REPORTS)/pin_order.txt RUN_LOG_NAME_STEM=pin_order_$(STAGE)
-	test -s $(REPORTS)/pin_order.txt
+# east pin order for the tape writer, from the hand-off database
+pin-order: $(ECO_STAMPS)/eco.done
+	rm -f $(WORK)/reports/asap7/hualien_lex/eco/east_pin_order.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/pin_order.tcl) \
+	  PIN_ORDER_FILE=$(WORK)/reports/asap7/hualien_lex/eco/east_pin_order.txt RUN_LOG_NAME_STEM=pin_order
+	grep -q '^pin_order: pass' $(WORK)/logs/asap7/hualien_lex/eco/pin_order.log
 
 images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \
