@@ -148,6 +148,11 @@ views: $(ECO_STAMPS)/eco.done
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
 	  grep -q "^views: $$corner written" $(WORK)/logs/asap7/hualien_lex/eco/views_$$corner.log || exit 1; \
 	done
+	for mode in func bist shift; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) CORNERS=slow VIEW_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=views_sdc_$$mode; \
+	  grep -q "^views: $$mode constraints written" $(WORK)/logs/asap7/hualien_lex/eco/views_sdc_$$mode.log || exit 1; \
+	done
 
 # sign-off
 # the project's own checks. Every one runs even when an earlier one fails, so that a single

@@ -39,8 +39,5 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells [find_physical_only_masters] [file join $views hualien_lex.v]
   file copy -force $::env(RESULTS_DIR)/6_final.spef [file join $views hualien_lex.spef]
   file copy -force $::env(RESULTS_DIR)/6_final.gds [file join $views hualien_lex.gds]
-  foreach mode {func bist shift} {
-    file copy -force [file join [file dirname $::env(FLOW_SCRIPTS)] constraints hualien_lex_$mode.sdc] $views
-  }
 }
 puts "views: $corner written"
