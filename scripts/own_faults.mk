@@ -2,11 +2,11 @@ PYTHON ?= python3
 FAULT_FROM ?= $(BUILD)
 FAULT_CORES ?= 2
 FAULT_SOURCE := $(FAULT_FROM)/results/asap7/hualien_lex/base
-FAULT_WORK := build/faults
+FAULT_WORK ?= build/faults
 FAULT_FLOW := $(FAULT_WORK)/flow
 FAULT_RESULTS := $(FAULT_FLOW)/results/asap7/hualien_lex/base
 FAULT_REPORTS := $(FAULT_FLOW)/reports/asap7/hualien_lex/base
-FAULT_CHECKS := scan-shift reset-xcheck check-floorplan check-vt check-place pin-order
+FAULT_CHECKS := scan-shift scan-capture reset-xcheck check-floorplan check-vt check-place pin-order
 
 # the flow checks run through this makefile's own targets, in a work area of their own
 FAULT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(FAULT_FLOW) NUM_CORES=$(FAULT_CORES)
@@ -80,6 +80,22 @@ control-scan-shift: CHECK_COMMAND = $(PYTHON) scripts/scan_shift.py $(FAULT_SOUR
   --work $(FAULT_WORK)/scan_shift/control
 control-scan-shift:
 	$(call expect_pass,scan_shift)
+
+# scan capture. The wrapper's read-data multiplexer is merged into the logic that reads it, so the plant ties
+# scan_mode to its functional level at every cell that reads a macro's read data.
+fault-scan-capture: FAULT := macro read data not gated by scan_mode
+fault-scan-capture: FAULT_LINE := flops captured an unknown value
+fault-scan-capture: CHECK_COMMAND = $(PYTHON) scripts/scan_capture.py $(FAULT_WORK)/scan_capture/3_place_bypass.v \
+  --work $(FAULT_WORK)/scan_capture/bypass
+fault-scan-capture:
+	@mkdir -p $(FAULT_WORK)/scan_capture
+	$(PYTHON) tests/scan/remove_rdata_bypass.py $(FAULT_SOURCE)/3_place.odb $(FAULT_WORK)/scan_capture/3_place_bypass.v
+	$(call expect_failure,scan_capture)
+
+control-scan-capture: CHECK_COMMAND = $(PYTHON) scripts/scan_capture.py $(FAULT_SOURCE)/3_place.odb \
+  --work $(FAULT_WORK)/scan_capture/control
+control-scan-capture:
+	$(call expect_pass,scan_capture)
 
 # reset
 fault-reset-xcheck: FAULT := s_axis_tready flop without reset

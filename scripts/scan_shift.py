@@ -9,6 +9,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PROGRAM = os.path.splitext(os.path.basename(sys.argv[0]))[0]
 CHAINS = 16
 BALANCE = 0.05
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "rdata_out"}
@@ -18,7 +19,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
 def fail(text):
-    print(f"scan_shift: FAIL: {text}")
+    print(f"{PROGRAM}: FAIL: {text}")
     sys.exit(1)
 
 
@@ -93,6 +94,7 @@ def trace_chains(text):
         latches = 0
         steps = 0
         problem = None
+        names = []
         while net != f"scan_in[{chain}]":
             if net is not None and net.startswith("scan_in["):
                 problem = f"the path starts at {net}"
@@ -104,6 +106,7 @@ def trace_chains(text):
             if cell.startswith("SDFH"):
                 length += 1
                 inversions += 1
+                names.append(name)
                 net = pins.get("SI")
             elif cell.startswith("INV"):
                 inversions += 1
@@ -120,7 +123,8 @@ def trace_chains(text):
             if steps > len(driver):
                 problem = "the path loops"
                 break
-        traced[chain] = {"length": length, "parity": inversions % 2, "latches": latches, "problem": problem}
+        traced[chain] = {"length": length, "parity": inversions % 2, "latches": latches, "problem": problem,
+                         "flops": names}
     return traced, flops
 
 
