@@ -11,8 +11,10 @@ set_clock_uncertainty -setup 75 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks clk_fab]
 
 # scan on, synchronizers bypassed
+# scan_mode is static through a scan test. scan_en is not held, because it falls for capture and rises for shift
+# and its tree to every scan flop and clock gate must settle within one tester cycle. It is timed like scan_in, so
+# the capture cycle is timed too, the paths between the two clocks included.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # boundary cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,24 +33,22 @@ set core [at_mean_arrival clk_core]
 set fab [at_mean_arrival clk_fab]
 
 # scan pins
-set scan_in [get_ports {scan_in[*]}]
+set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 4000 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
-# register-file crossings
-# scan_en is 1 in shift, so the register file's scan flops take SI and their D pins capture nothing. The functional
-# crossings from clk_fab into the core side end on those D pins, and the two clock trees are not balanced against
-# each other, so hold is not checked at them. The chains' own crossing ends on SI pins and keeps its checks.
-set_false_path -hold -from [get_clocks clk_fab] -through [get_pins {u_regs.*/D}] -to [get_clocks clk_core]
-
 # resets
-# with scan_mode high the reset pins drive the flops' synchronous resets directly. The tester holds them still
-# through shift, so their paths are bounded to one core period and hold is not checked.
-set_input_delay {*}$core 0 [get_ports {rst_core_n rst_fab_n}]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+# with scan_mode high the reset pins drive the flops' synchronous resets directly, so they are tester inputs
+set_input_delay {*}$core -max 4000 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$fab -max 4000 [get_ports rst_fab_n]
+set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
+
+# scan_mode also deselects both reset synchronizers, whose flops then drive only each other, so removal at their
+# asynchronous pins is not checked
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to [get_cells {u_core_reset.* u_fab_reset.*}]
 
 # functional ports
 # the specification budgets them in func and bist only. In shift they take 40% of the tester period like the
