@@ -103,9 +103,9 @@ proc slack_map {} {
 
 # a fresh update can move a slack by rounding alone, so changes under 0.01 ps do not count
 proc differs {before after} {
-  if {$before eq $after} { return 0 }
-  if {![string is double -strict $before] || ![string is double -strict $after]} { return [expr {$before ne $after}] }
-  return [expr {abs($before - $after) > 0.01}]
+  if {[string equal -nocase $before $after]} { return 0 }
+  if {[catch {expr {abs($before - $after) > 0.01}} moved]} { return 1 }
+  return $moved
 }
 
 proc record {where command check pins} {
