@@ -157,7 +157,7 @@ views: $(ECO_STAMPS)/eco.done
 # sign-off
 # the project's own checks. Every one runs even when an earlier one fails, so that a single
 # run lists all misses, and the make fails at the end.
-OWN_CHECKS ?= check-final scan-shift-final reset-xcheck
+OWN_CHECKS ?= check-final scan-shift-final scan-capture-final reset-xcheck
 SIGNOFF_ARGS ?=
 
 signoff: $(ECO_STAMPS)/eco.done
