@@ -19,6 +19,9 @@ read_verilog $::env(COUNT_NETLIST)
 link_design hualien_lex
 read_spef $::env(COUNT_SPEF)
 
+# the timer keeps its endpoint list once built, so it is taken before any case analysis can shorten it
+set endpoints [sta::endpoints]
+
 # constraints as sign-off reads them
 # COUNT_FLOW reads the constraints as the flow does, without SIGNOFF_MODE
 if {![info exists ::env(COUNT_FLOW)]} { set ::env(SIGNOFF_MODE) $mode }
@@ -95,7 +98,7 @@ proc endpoints_of {role specification} {
 # worst slack of every endpoint, both checks
 proc slack_map {} {
   set map [dict create]
-  foreach pin [sta::endpoints] {
+  foreach pin $::endpoints {
     dict set map [get_full_name $pin] [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
   }
   return $map
