@@ -17,6 +17,12 @@ module hualien_lex_tb;
   // pool rows less the two kept for the oldest record and the one open row of a sparse oldest record
   localparam int FILL_ROWS = 128 - 2 - 1;
 
+  // a stopped lane holds its three crossbar stage entries and at least three of its four token fifo entries
+  localparam int STOP_TOKENS = 6;
+  localparam int ROW_TOKENS = 4;
+  localparam int CUT_HOLD = 16;
+  localparam int FIRST_BYTE_CYCLES = 3;
+
   localparam int RATED_BYTES_PER_CYCLE = 16;
 
   localparam logic [31:0] ID_VALUE       = 32'h4C45_5810;
@@ -367,12 +373,32 @@ module hualien_lex_tb;
   int     recent_beat [2];
   longint recent_cycle [2];
 
+  // per beat: the earliest cycle, less 16 per beat, from which the lexer can reach it, and the second acceptance after
+  // it, which the port can make only once the beat has left the input skid register
+  longint job_lead [MAX_JOBS];
+  longint beat_lead [longint];
+  longint beat_release [longint];
+
+  function automatic longint beat_key(input int j, input int beat);
+    return (longint'(j) << 32) | longint'(beat);
+  endfunction
+
   initial begin
     for (int s = 0; s < MAX_SLOTS; s++) begin
       slot_job[s] = -1;
       slot_beat[s] = 0;
     end
   end
+
+  // beats of an open record taken so far, or -1 while it is not open
+  function automatic int beats_taken(input int j);
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      if (slot_job[s] == j) begin
+        return slot_beat[s];
+      end
+    end
+    return -1;
+  endfunction
 
   task automatic send(input int first, input int count);
     for (int i = 0; i < count; i++) begin
@@ -437,6 +463,13 @@ module hualien_lex_tb;
     if (metering) begin
       meter_cycle.push_back(cycle);
       meter_bytes.push_back($countones(beat_keep[beat]));
+    end
+    if (slot_beat[s] == 0 || cycle - 16 * slot_beat[s] > job_lead[j]) begin
+      job_lead[j] = cycle - 16 * slot_beat[s];
+    end
+    beat_lead[beat_key(j, slot_beat[s])] = job_lead[j];
+    if (recent_job[1] >= 0) begin
+      beat_release[beat_key(recent_job[1], recent_beat[1])] = cycle;
     end
     recent_job[1] = recent_job[0];
     recent_beat[1] = recent_beat[0];
@@ -535,6 +568,70 @@ module hualien_lex_tb;
     job_bad[j] = 1'b1;
   endtask
 
+  // last byte that the lexer must have read to write the first count tokens of a record's tape
+  function automatic longint tape_reach(input int r, input int count);
+    logic [63:0] token;
+    longint      token_end;
+    longint      reach;
+
+    reach = 0;
+    for (int i = 0; i < count; i++) begin
+      token = token_value[rec_token_first[r] + i];
+      token_end = longint'(token[55:32]);
+      if (token[63:60] >= 4'd4 && token[63:60] <= 4'd8) begin
+        token_end += longint'(token[31:0]) - 1;
+      end
+      if (token_end > reach) begin
+        reach = token_end;
+      end
+    end
+    return reach;
+  endfunction
+
+  // once a token of the cut record is in the pool, only its own tokens fill the lane, so the lexer can stop no earlier
+  // than the cycle after the byte that ends its sixth token past the tape, and the cut needs 16 cycles more
+  int cut_margin_least = 1 << 30;
+
+  task automatic cut_stop_check(input int j);
+    int          r;
+    int          written;
+    longint      last_byte;
+    int          beat;
+    longint      release_key;
+    longint      bound;
+
+    r = job_rec[j];
+    written = job_pos[j];
+    if (written == 0) begin
+      return;
+    end
+    if (written + STOP_TOKENS > rec_tokens[r]) begin
+      fail($sformatf("tape of tag %04h cut after %0d of %0d tokens, too few left to stop its lexer", job_tag[j], written, rec_tokens[r]));
+      return;
+    end
+
+    last_byte = tape_reach(r, written + STOP_TOKENS);
+    beat = int'(last_byte / 16);
+    if (beat >= job_waited[j]) begin
+      fail($sformatf("tape of tag %04h cut after %0d tokens, but its lexer could stop only in beat %0d, not before beat %0d that waited",
+                     job_tag[j], written, beat, job_waited[j]));
+      return;
+    end
+
+    release_key = beat_key(j, job_waited[j]);
+    if (!beat_release.exists(release_key)) begin
+      return;
+    end
+    bound = beat_lead[beat_key(j, beat)] + last_byte + FIRST_BYTE_CYCLES + 1 + CUT_HOLD;
+    if (beat_release[release_key] - bound < cut_margin_least) begin
+      cut_margin_least = int'(beat_release[release_key] - bound);
+    end
+    if (beat_release[release_key] < bound) begin
+      fail($sformatf("tape of tag %04h cut after %0d tokens: west port moved on at cycle %0d, before %0d, 16 cycles after its lexer could first stop at byte %0d",
+                     job_tag[j], written, beat_release[release_key], bound, last_byte + 1));
+    end
+  endtask
+
   task automatic retire(input int j);
     int r;
     logic [63:0] last;
@@ -568,6 +665,7 @@ module hualien_lex_tb;
             break;
           end
         end
+        cut_stop_check(j);
       end
     end else begin
       last = token_value[rec_token_first[r] + rec_tokens[r] - 1];
@@ -1492,6 +1590,46 @@ module hualien_lex_tb;
 
   int pool_first;
 
+  // the oldest record's later beats are held back, so only the tail's lexer decides when the cut may come
+  task automatic stopped_lane_cut(input int oldest_rec, input int filler_rec, input int tail_rec);
+    int oldest;
+    int filler;
+    int tail;
+    int waited;
+
+    oldest = new_job(oldest_rec);
+    filler = new_job(filler_rec);
+    tail = new_job(tail_rec);
+    job_whole[oldest] = 1'b1;
+    job_stop[oldest] = 2;
+    pending.push_back(oldest);
+    pending.push_back(filler);
+    pending.push_back(tail);
+
+    // the filler leaves the tail one row. The beat that fills the lane's token store is held back for 120 cycles, well
+    // over the four beats that the lane and the skid register can hold, so the lexer reads it as soon as it is taken.
+    job_stop[tail] = int'(tape_reach(tail_rec, ROW_TOKENS + STOP_TOKENS) / 16);
+    waited = 0;
+    while (beats_taken(tail) != job_stop[tail] && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_core(120);
+    job_stop[tail] = MAX_BEATS;
+
+    while (beats_taken(tail) >= 0 && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    job_stop[oldest] = MAX_BEATS;
+    wait_drained(20000, "tail record behind a held oldest record");
+    $display("held oldest, %0d tokens before, tail of %0d tokens: %s", rec_tokens[filler_rec], rec_tokens[tail_rec],
+             !job_cut[tail] ? "whole" : $sformatf("cut after %0d tokens, last waiting beat %0d", job_pos[tail], job_waited[tail]));
+    if (!job_cut[tail]) begin
+      fail($sformatf("tail record of tag %04h behind a held oldest record and a full pool was not cut", job_tag[tail]));
+    end
+  endtask
+
   task automatic contention();
     int first;
     int count;
@@ -1540,6 +1678,7 @@ module hualien_lex_tb;
         burst_cut++;
       end
     end
+    stopped_lane_cut(sparse, first + 4, bursty);
     cut_allowed = 1'b0;
     $display("pool runs out behind a finished record: %0d dense records cut with the record before whole", finished_then_cut);
     $display("string records behind it: %0d cut and %0d whole, behind an oldest record with bursts %0d cut", string_cut,
@@ -2149,6 +2288,9 @@ module hualien_lex_tb;
     endcase
 
     $display("tapes checked: %0d, beats accepted: %0d, clk_core cycles: %0d", tapes_checked, west_beats, cycle);
+    if (cut_margin_least != 1 << 30) begin
+      $display("cut stop bound: least margin %0d cycles", cut_margin_least);
+    end
     if (abandoned != 0) begin
       $display("tapes dropped by core resets and sent again: %0d", abandoned);
     end
