@@ -562,6 +562,164 @@ tree is built, each chain keeps its flops but takes them leaf by leaf, so
 that 21,777 of about 25,450 shift paths start and end on one clock leaf and
 need no hold buffer.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The bist constraints read the func constraints and add one case analysis.
+The shift constraints stand alone. The table lists every path exception and
+every case analysis that removes paths, with the endpoints that it covers on
+the eco database of run rel-b230881 at the slow corner. The counts come from
+``scripts/count_exceptions.tcl`` at commit 6a96345 and are kept in
+``runs/exceptions``. A path exception covers the endpoints of the paths that
+it matches. A case analysis covers the endpoints whose worst setup or hold
+slack moves by more than 0.01 ps when it is lifted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - mode
+     - exception
+     - endpoints covered
+     - reason and support
+   * - func, bist
+     - scan_mode held at 0
+     - 13,512 setup and 178 hold (180 in bist). Flop D pins in the lanes,
+       crossbar and packer and 400 write-data pins of the stack macros,
+       reached through the reset and read-data bypasses.
+     - scan_mode is static and low outside a scan test. Shift times the
+       bypasses with scan_mode at 1. The sign-off equivalence and RTL
+       checks compare the final netlist with scan_mode at 0.
+   * - func, bist
+     - scan_en held at 0
+     - 25,738 setup and 25,277 hold, the scan enable pins of every scan
+       flop and clock gate.
+     - scan_en is low outside a scan test. Its tree is timed in shift.
+   * - func, flow only
+     - set_false_path from scan_mode and scan_en
+     - 39,250 setup and 38,354 hold in the flow's reading of the func
+       constraints.
+     - The flow leaves both pins free, so that the shift paths get hold
+       repair, and cuts the paths that start at them. Sign-off reads the
+       two case analyses above instead.
+   * - func, bist
+     - set_max_delay 1.25 ns without clock latency from rst_core_n and
+       rst_fab_n
+     - 6. The asynchronous pins of the first and second stage of
+       u_core_reset and u_fab_reset, and the B pins of the two reset bypass
+       gates (_136379_, _170251_), where scan_mode at 0 stops the paths.
+       In the flow, with scan_mode free, 9,094.
+     - Both resets assert asynchronously and release through their own
+       synchronizer, so only the release is bounded. The reset crossing of
+       the sign-off configuration names both pins, and the crossings check
+       finds on the final netlist that each reaches only its synchronizer.
+   * - func, bist
+     - set_false_path -hold from rst_core_n and rst_fab_n
+     - 4, the first and second stage of u_core_reset and u_fab_reset
+       (9,094 in the flow).
+     - The synchronizer releases its output two edges after the pin, so
+       removal at its first stages does not matter. Same crossing as above.
+   * - func, bist
+     - set_max_delay 1.25 ns without clock latency from clk_core to clk_fab
+     - 354 in u_regs. The snapshot copies (copy_err_count 256,
+       copy_dropped 32, copy_tapes 32, copy_bist_result 20, copy_enabled 5,
+       copy_bist_status 4), the first stages of the configuration,
+       snapshot and BIST acknowledge synchronizers and of the core-ready
+       synchronizer, and the scan input of hold_valid, where the chain
+       passes into the clk_fab flops.
+     - The clocks are asynchronous. Levels pass two-flop synchronizers and
+       words stay still from request to acknowledge. The synchroniser and
+       qualified crossings of the sign-off configuration are checked on the
+       final netlist by the crossings check, and the testbench run
+       test=resets applies each reset in every cycle of a transfer and
+       reads the configuration back.
+   * - func, bist
+     - set_max_delay 1.25 ns without clock latency from clk_fab to clk_core
+     - 30 in u_regs. cfg_lane_enable 16, cfg_depth_limit 9, cfg_valid, the
+       first stages of the configuration, snapshot and BIST request
+       synchronizers, and the scan input of tapes[28] behind the lockup
+       latch.
+     - As above. The chain's own crossing is covered by the scan shift
+       simulation through every chain of the final netlist.
+   * - func, bist
+     - set_false_path -hold from clk_core to clk_fab
+     - 354, the endpoints of the bound above.
+     - As above.
+   * - func, bist
+     - set_false_path -hold from clk_fab to clk_core
+     - 30, the endpoints of the bound above.
+     - As above.
+   * - bist
+     - s_axis_tvalid held at 0
+     - 161 setup and 163 hold, the input skid register of u_ingress.
+     - BIST runs on an idle stream, as at wafer sort. A start is accepted
+       only on an empty data path and the west port stays closed during
+       the run (test=bist_busy). Every path removed is timed in func with
+       the same clocks and budgets, because bist reads the func
+       constraints.
+   * - shift
+     - scan_mode held at 1
+     - 3,633 setup and 2 hold, flop D pins behind the stack macros' read
+       data and the reset synchronizers' outputs.
+     - scan_mode is static through a scan test, and the scan shift and
+       capture simulations hold it at 1. The legs it removes are timed at
+       800 MHz in func and bist.
+   * - shift
+     - set_false_path -hold from rst_core_n and rst_fab_n to u_core_reset
+       and u_fab_reset
+     - 4, the asynchronous pins of the first and second stage of both
+       synchronizers.
+     - scan_mode deselects both synchronizer outputs. With scan_mode at 1
+       the timer finds paths from these flops only to their own second
+       and third stages, so their removal time has no effect. Without the
+       exception removal misses by 60 ps at SS.
+
+Shift times scan_en as a tester input at 40% of the 10 ns period, like
+scan_in. Its tree reaches 25,738 scan enable pins of scan flops and clock
+gates. The shift constraints of commit d457a9b held scan_en at 1, which
+left this tree untimed in every mode. With scan_en free the capture cycle is
+timed as well, so two exceptions that rested on scan_en at 1 are gone: the
+hold check from clk_fab to clk_core into register-file D pins, which now
+capture, and the 1.25 ns bound without hold check on the reset pins, which
+are tester inputs at 40% of the period like the other test pins. Sign-off
+of the shift constraints on the same database gave the figures below
+(``signoff run --only sdc,constrained,exceptions,slack,crossings`` with
+``-D results`` at that database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - shift mode
+     - d457a9b, sign-off of rel-b230881
+     - 38356fa
+   * - endpoints under path exceptions
+     - 18,217
+     - 4
+   * - setup at SS
+     - +107.4 ps, rst_core_n bounded to 1.25 ns
+     - +3,649 ps, scan_en at 40%
+   * - hold at SS
+     - +11.9 ps
+     - -226.4 ps
+   * - hold at FF
+     - -7.1 ps, 5 SRAM macro pins
+     - -151.0 ps
+
+scan_en reaches its last enable pin about 2.2 ns after the pin at SS,
+through a chain of 37 buffers, so it settles 3.6 ns inside the shift cycle.
+Two hold misses are left open. The 29 clk_fab to clk_core D pins (the
+request synchronizers' first stages, cfg_lane_enable, cfg_depth_limit and
+cfg_valid) miss by up to 226 ps at SS when the tester pulses both clocks in
+one capture cycle, because clk_fab reaches u_regs.snap_req 0.31 ns before
+clk_core reaches its synchronizer. The scan enable pins of
+u_regs.err_count[0] and snap_err_count[0] miss by up to 68 ps at SS (21
+pins, 24 at FF), where a short scan_en branch meets a late clk_core leaf.
+The flow repairs neither, because it cuts scan_en and the crossings between
+the clocks. Delay cells on those 53 inputs, placed by an ECO that also
+loads the shift constraints, would clear both. In func the 29 D pins keep
+at least 0.69 ns of setup slack at SS, so the delay costs nothing there.
+
 Clocks, resets and crossings
 ----------------------------
 
