@@ -243,6 +243,35 @@ of M1 to M5, with the bench of commit c032878.
      - Burst runs at commit 96027f7, listed miss. burst_rounds cuts 15 of the
        16 dense records in each of three rounds and gives 9.729 bytes per
        cycle, dropped beats included.
+   * - T1
+     - Shift held scan_en at 1 and func and bist held it at 0, so its tree
+       to 25,738 scan enable pins was timed in no mode, and a tree slower
+       than the 10 ns tester cycle would have passed sign-off.
+     - medium
+     - Shift times scan_en as a tester input at 40% of the period, like
+       scan_in, and so times the capture cycle too. The hold exception on
+       clk_fab to clk_core paths into register-file D pins, whose reason
+       was scan_en at 1, is removed, and the reset pins become tester
+       inputs instead of a 1.25 ns bound without hold check.
+     - Sign-off timing and crossings of the shift constraints of commit
+       38356fa on the rel-b230881 eco database: scan_en settles 3.649 ns
+       inside the cycle at SS, crossings pass. Hold misses in shift by
+       226 ps on 29 clk_fab to clk_core D pins and by 68 ps on 21 scan
+       enable pins of u_regs, open (plan, section Timing exceptions).
+   * - T2
+     - 19,777 of 157,684 timed endpoints were excepted by 14 exceptions,
+       with no record of what each covers or what supports it. 18,188 of
+       them were the reset pins in shift, bounded to 1.25 ns without a
+       hold check.
+     - medium
+     - Every exception and case analysis is listed with its endpoints,
+       reason and support (plan, section Timing exceptions). The shift
+       exceptions without support are removed, and one is added for the
+       removal check at the reset synchronizers, whose outputs scan_mode
+       deselects.
+     - scripts/count_exceptions.tcl at commit 6a96345 on the rel-b230881
+       eco database (runs/exceptions): 4 endpoints under path exceptions in
+       shift, against 18,217 before.
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no
