@@ -570,7 +570,8 @@ The shift constraints stand alone. The table lists every path exception and
 every case analysis that removes paths, with the endpoints that it covers on
 the eco database of run rel-b230881 at the slow corner. The counts come from
 ``scripts/count_exceptions.tcl`` at commit 6a96345 and are kept in
-``runs/exceptions``. A path exception covers the endpoints of the paths that
+``runs/exceptions``, where ``shift_before.tsv`` counts the shift constraints
+of commit d457a9b. A path exception covers the endpoints of the paths that
 it matches. A case analysis covers the endpoints whose worst setup or hold
 slack moves by more than 0.01 ps when it is lifted.
 
@@ -652,11 +653,10 @@ slack moves by more than 0.01 ps when it is lifted.
    * - bist
      - s_axis_tvalid held at 0
      - 161 setup and 163 hold, the input skid register of u_ingress.
-     - BIST runs on an idle stream, as at wafer sort. A start is accepted
-       only on an empty data path and the west port stays closed during
-       the run (test=bist_busy). Every path removed is timed in func with
-       the same clocks and budgets, because bist reads the func
-       constraints.
+     - BIST runs on an idle stream, as at wafer sort, and a start is
+       refused unless the data path is empty (test=bist_busy). Every path
+       removed is timed in func with the same clocks and budgets, because
+       bist reads the func constraints.
    * - shift
      - scan_mode held at 1
      - 3,633 setup and 2 hold, flop D pins behind the stack macros' read
