@@ -50,8 +50,7 @@ proc commands_in {text file number} {
       }
     } elseif {[regexp {^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]} $command -> name]} {
       lappend found {*}[commands_of [file join [file dirname $file] $name]]
-    } elseif {$verb in {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis
-        set_disable_timing set_clock_groups}} {
+    } elseif {$verb in {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis}} {
       lappend found [list "[file tail $file]:$first" $command]
     }
     set command ""
