@@ -272,6 +272,26 @@ of M1 to M5, with the bench of commit c032878.
      - scripts/count_exceptions.tcl at commit 6a96345 on the rel-b230881
        eco database (runs/exceptions): 4 endpoints under path exceptions in
        shift, against 18,217 before.
+   * - V1
+     - A copy of the RTL without the lexer-stopped term of the cut rule
+       (M3) passed every bench run, because the oldest record's lane or the
+       cut lane's backlog set the time of each cut. Two drawn mutants also
+       survived, the cut_recent reload 15 to 14 and the BIST collar's run
+       test stuck at 1.
+     - medium
+     - Each cut tape with a token is checked against the earliest cycle at
+       which its lane's lexer can have stopped, plus the 16 cycles of the
+       rule, and test=cut holds the oldest record back and paces the tail
+       so that the bound is tight. A proof shows that a BIST collar is idle
+       and holds no start while run is low, so the collar mutant changes no
+       port. The interface specification gives no cycle at which a cut
+       record's lane is free again, so the cut_recent mutant stays a
+       survivor.
+     - test=cut with the bench of commit 2aad607, pass on the RTL with 6
+       cycles of margin, fail on the copy without the term 7 cycles early.
+       tb/formal/bist_run.sby, pass. Mutant run bench-assert, 29 of 30 and
+       19 of 20 (Bench, coverage and mutants, section Cut timing against
+       the stopped lexer).
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no
