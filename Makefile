@@ -30,7 +30,7 @@ endef
 
 .DEFAULT_GOAL := eco
 
-.PHONY: FORCE synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE formal synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -178,6 +178,7 @@ scan-shift-final: $(ECO_STAMPS)/eco.done
 # the steps run one by one so that the count printed is the count that ran. The first failure stops the
 # rest, because the later steps read the placement.
 CI_STEPS := "signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants" \
+  "$(MAKE) --no-print-directory formal" \
   "$(MAKE) --no-print-directory probe-bursts" \
   "$(MAKE) --no-print-directory ci-place" \
   "$(MAKE) --no-print-directory reset-xcheck" \
@@ -194,6 +195,12 @@ ci:
 	  passed=$$((passed + 1)); \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# k-induction proof that an idle BIST collar holds no start while its run bit is low
+formal:
+	rm -rf $(WORK)/formal/bist_run
+	mkdir -p $(WORK)/formal
+	sby -f -d $(WORK)/formal/bist_run tb/formal/bist_run.sby
 
 # burst traffic that meets the rated conditions but falls below 16 bytes per cycle. The miss stands in
 # signoff/pending, so the verdict is OPEN until the design is changed, and a new failure still fails.
