@@ -107,10 +107,10 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
 
-# eco: timing, slew and capacitance repair on the routed database with extracted wires, then a new route,
-# written as the flow variant eco and taken to GDS there. The base variant stays as routed, and the eco
-# variant is the hand-off database that sign-off, the own checks and the views read. The margins cover the
-# change of a new route.
+# eco: hold repair of the scan enable in shift, then timing, slew and capacitance repair on the routed database
+# with extracted wires and a new route, written as the flow variant eco and taken to GDS there. The base variant
+# stays as routed, and the eco variant is the hand-off database that sign-off, the own checks and the views
+# read. The margins cover the change of a new route.
 ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
@@ -120,7 +120,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
   WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 $(ECO_STAMPS)/eco.sha: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_fix.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
+	$(call stamp,$(RESULTS)/5_route.odb $(SDC) flow/constraints/hualien_lex_shift.sdc $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_fix.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
 	test -e $(JEMALLOC) || { echo "eco: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }
@@ -131,9 +131,14 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(RESULTS)/5_route.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/5_route.spef RUN_LOG_NAME_STEM=5_4_eco_extract
 	grep -q '^eco_extract: done' $(WORK)/logs/asap7/hualien_lex/eco/5_4_eco_extract.log
-	LD_PRELOAD=$(JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_INPUT=$(RESULTS)/5_route.odb \
-	  ECO_SPEF=$(ECO_RESULTS)/5_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_RESULTS)/5_4_eco_shift.changed
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_PASS=shift ECO_INPUT=$(RESULTS)/5_route.odb \
+	  ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SPEF=$(ECO_RESULTS)/5_route.spef RUN_LOG_NAME_STEM=5_4_eco_shift
+	grep -q '^eco: done' $(WORK)/logs/asap7/hualien_lex/eco/5_4_eco_shift.log
+	LD_PRELOAD=$(JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_PASS=func \
+	  ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^eco: done' $(WORK)/logs/asap7/hualien_lex/eco/5_4_eco.log
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
