@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it by hand and recomputing its budgets.
 Findings R1 to R9 come from the first review and S1 to S6 from a second one.
 M1 to M5 are counterexamples that the Murphi models of the reorder protocol
-found in the cut rule (Reorder protocol models, section Findings). Each
+found in the cut rule (Reorder protocol models, section Findings). C1 and C2
+come from the review of a larger token store after the RTL freeze, and T1,
+T2, V1 and the rows after them from a review of the released layout, its
+constraints and its bench. Each
 finding was shown with a failing case, and the plan was changed for every
 one.
 
@@ -192,12 +195,9 @@ of M1 to M5, with the bench of commit c032878.
      - The cut also requires the waiting beat's lane to have no credit on
        its way back and no beat on its way to it, with its lexer stopped
        on a full token FIFO.
-     - Murphi message model, pass. test=cut holds a long-string case
-       (10 of 10 whole), but a copy of the RTL without the lexer-stopped
-       term also passed it, so the bench does not catch this fault. A
-       lexing lane returns a credit every 16 cycles, which restarts the
-       cut window, so without the term a cut comes at most 15 cycles
-       early, in a state that would be cut anyway, with the same tape.
+     - Murphi message model, pass. test=cut checks each cut tape against
+       the earliest cycle at which its lane's lexer can have stopped, and a
+       copy of the RTL without the lexer-stopped term fails it (row V1).
    * - M4
      - Short records are queued behind a long oldest record under east
        back-pressure until the order queue is full. The next record is
