@@ -316,6 +316,45 @@ loop figures are estimates until the macro views are characterized. BIST
 muxing on the functional address, data and enable paths closes inside this
 budget with no timing exception.
 
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST collar's multiplexers put the collar's own flops one or two gates
+in front of each macro input. These are the shortest paths into the macros,
+and they close hold without an exception. At the FF corner each needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item (lane 8 stack we_in, run rel-b230881)
+     - ps
+   * - library hold time of the macro (typical view)
+     - 50.0
+   * - macro clock pin after the collar flop's clock pin
+     - 45.5
+   * - hold uncertainty
+     - 10.0
+   * - clock reconvergence pessimism removed
+     - -14.5
+   * - data delay needed
+     - 91.0
+   * - clock to output and two gates, without delay buffers
+     - about 84
+
+The macro clock pins hang on the nearest leaf of the register tree once the
+tree is built, and that leaf carries the macro's clock pin as its largest
+load, so the macro is clocked up to about 45 ps after the flops that drive
+it. The shortfall is made up by delay buffers in front of the pin, and the
+route decides their wires. In run rel-b230881 the route took up to 8 ps
+from the placement estimate at these pins (hold -3.3 ps at FF on 14 macro
+pins against a 5 ps target), and the ECO's second route moved them by up to
+13 ps (+6.0 to -7.1 ps). The hold pass after the clock tree and the one in
+the ECO therefore aim 15 ps higher at macro inputs than elsewhere (20 ps
+after the tree, 21 ps in the ECO), which costs a few hundred delay buffers
+and no setup, since these inputs have at least 30 ps of setup slack left
+when a buffer goes in.
+
 Timing of the trial
 ~~~~~~~~~~~~~~~~~~~
 
