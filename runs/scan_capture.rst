@@ -20,12 +20,13 @@ cell models and macro models whose read data is unknown at all times
 the other inputs are held constant. The first pattern holds every scan_in
 low for the length of the longest chain (1,592 cycles) and the second holds
 it high, so each flop is loaded with both values. For each pattern scan_en
-falls for one cycle, in which both clocks pulse once, and the unload that
-follows loads the next pattern. The unloaded bits are mapped to their flops
+falls for two cycles, in which clk_core and then clk_fab pulse once each, so
+that no crossing between the two clocks captures in one cycle, and the
+unload that follows loads the next pattern. The unloaded bits are mapped to their flops
 by the trace, and a flop counts as changed when its unloaded value differs
 from the value that was loaded. The check fails on any unknown bit, and it
 also fails when no flop changed at the capture edge, which would mean that
-no capture took place. A netlist of 1,592-flop chains takes 4,778 cycles.
+no capture took place. A netlist of 1,592-flop chains takes 4,780 cycles.
 
 Verilator keeps two states, so Icarus was used. On a netlist of about
 143,000 cells Icarus needs about 61 ms per cycle while a constant load
@@ -42,7 +43,10 @@ and unplanted runs in `make own-faults`.
 Results
 -------
 
-All runs used the scripts of commit d457a9b.
+The runs in the table used the scripts of commit d457a9b, which pulsed both
+clocks in one capture cycle. With the two capture cycles, the same check on
+the rel-b230881 eco 6_final passed (3,294 and 3,096 flops changed, no
+unknown, 385 s); the planted fault was not run again.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,7 @@ def main():
     length = max(entry["length"] for entry in traced.values())
     checked = sum(entry["length"] for entry in traced.values())
     print(f"scan_capture: {netlist}: {flops} scan flops, {checked} in chains, {PATTERNS} patterns, "
-          f"{(PATTERNS + 1) * length + PATTERNS} cycles")
+          f"{(PATTERNS + 1) * length + 2 * PATTERNS} cycles")
 
     unloaded = simulate(netlist, library, args.work, length)
 

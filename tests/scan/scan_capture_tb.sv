@@ -5,16 +5,18 @@ module scan_capture_tb;
   localparam int CHAINS = 16;
   localparam int PATTERNS = 2;
 
-  logic clk_core = 1'b0;
-  logic clk_fab = 1'b0;
+  logic tester_clock = 1'b0;
+  logic core_on = 1'b1;
+  logic fab_on = 1'b1;
+  wire  clk_core = tester_clock & core_on;
+  wire  clk_fab = tester_clock & fab_on;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   int length;
 
-  // both clocks from one 100 MHz tester source, in phase
-  always #5 clk_core = ~clk_core;
-  always #5 clk_fab = ~clk_fab;
+  // both clocks from one 100 MHz tester source, in phase; each capture cycle pulses one of them
+  always #5 tester_clock = ~tester_clock;
 
   hualien_lex dut (
     .clk_core(clk_core),
@@ -64,16 +66,21 @@ module scan_capture_tb;
     $display("CAPTURE chains %0d patterns %0d length %0d", CHAINS, PATTERNS, length);
 
     // first load
-    repeat (length) @(negedge clk_core);
+    repeat (length) @(negedge tester_clock);
 
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-      // one capture edge on both clocks
-      @(negedge clk_core);
+      // capture on clk_core, then on clk_fab, so that no crossing between the two captures in one cycle
+      @(negedge tester_clock);
       scan_en = 1'b0;
+      fab_on = 1'b0;
+      @(negedge tester_clock);
+      core_on = 1'b0;
+      fab_on = 1'b1;
 
       // unload, one line per flop position from scan_out
       for (int position = 0; position < length; position++) begin
-        @(negedge clk_core);
+        @(negedge tester_clock);
+        core_on = 1'b1;
         scan_en = 1'b1;
         $display("UNLOAD %0d %0d %b", pattern, position, scan_out);
         scan_in = {CHAINS{1'(pattern + 1)}};
