@@ -50,6 +50,14 @@ set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
 # asynchronous pins is not checked
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to [get_cells {u_core_reset.* u_fab_reset.*}]
 
+# capture
+# the tester pulses clk_core and clk_fab in separate capture cycles, so a functional crossing between the two
+# never launches and captures in one cycle. Every such crossing ends on a register-file D pin. The chain's own
+# crossing ends on an SI pin behind the lockup latch and keeps its checks.
+set crossing_pins [get_pins {u_regs.*/D}]
+set_false_path -from [get_clocks clk_fab] -through $crossing_pins -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through $crossing_pins -to [get_clocks clk_fab]
+
 # functional ports
 # the specification budgets them in func and bist only. In shift they take 40% of the tester period like the
 # test pins, since the tester drives and strobes them too.
