@@ -285,7 +285,11 @@ not depend on SRAM contents. A scan test runs as follows:
 2. With scan_en high, clock both clk_core and clk_fab from the tester at
    up to 100 MHz for the length of the longest chain (1,592 cycles) to load
    the chains from scan_in.
-3. Set scan_en low and apply the capture clocks.
+3. Set scan_en low and capture in two tester cycles, the first pulsing
+   clk_core alone and the second clk_fab alone. The crossings between the
+   two clocks are not timed for a capture in which both pulse (plan,
+   section Timing exceptions), and the scan capture check of the final
+   netlist (scripts/scan_capture.py) captures this way.
 4. Set scan_en high again and shift the response out of scan_out while the
    next pattern shifts in.
 
