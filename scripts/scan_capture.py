@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import re
-import shutil
 import subprocess
 import sys
 import time
 
-from scan_shift import CHAINS, ROOT, cell_library, fail, trace_chains, write_netlist
+from scan_shift import CHAINS, ROOT, cell_library, fail, load_netlist, trace_chains
 
 PATTERNS = 2
 LISTED = 20
@@ -46,21 +44,7 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    for tool in ["iverilog", "vvp"] + (["openroad"] if args.netlist.endswith(".odb") else []):
-        if shutil.which(tool) is None:
-            fail(f"{tool} is not on PATH")
-    if not os.path.isfile(args.netlist):
-        fail(f"{args.netlist} does not exist")
-    os.makedirs(args.work, exist_ok=True)
-
-    netlist = os.path.abspath(args.netlist)
-    if netlist.endswith(".odb"):
-        odb = netlist
-        netlist = os.path.join(args.work, os.path.basename(odb)[:-4] + ".v")
-        write_netlist(odb, netlist, args.work)
-    text = open(netlist).read()
-    if not re.search(r"^module\s+hualien_lex\b", text, re.M):
-        fail(f"{netlist} holds no module hualien_lex")
+    netlist, text = load_netlist(args.netlist, args.work)
 
     # the unload is read flop by flop, so every chain must trace
     traced, flops = trace_chains(text)

@@ -173,6 +173,25 @@ def measure(shifted, seen, chain, window):
     return None, None
 
 
+def load_netlist(path, work):
+    for tool in ["iverilog", "vvp"] + (["openroad"] if path.endswith(".odb") else []):
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not on PATH")
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    os.makedirs(work, exist_ok=True)
+
+    netlist = os.path.abspath(path)
+    if netlist.endswith(".odb"):
+        odb = netlist
+        netlist = os.path.join(work, os.path.basename(odb)[:-4] + ".v")
+        write_netlist(odb, netlist, work)
+    text = open(netlist).read()
+    if not re.search(r"^module\s+hualien_lex\b", text, re.M):
+        fail(f"{netlist} holds no module hualien_lex")
+    return netlist, text
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of every chain of a netlist")
     parser.add_argument("netlist", help="gate-level netlist (.v) or an OpenROAD database (.odb)")
@@ -182,21 +201,7 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    for tool in ["iverilog", "vvp"] + (["openroad"] if args.netlist.endswith(".odb") else []):
-        if shutil.which(tool) is None:
-            fail(f"{tool} is not on PATH")
-    if not os.path.isfile(args.netlist):
-        fail(f"{args.netlist} does not exist")
-    os.makedirs(args.work, exist_ok=True)
-
-    netlist = os.path.abspath(args.netlist)
-    if netlist.endswith(".odb"):
-        odb = netlist
-        netlist = os.path.join(args.work, os.path.basename(odb)[:-4] + ".v")
-        write_netlist(odb, netlist, args.work)
-    text = open(netlist).read()
-    if not re.search(r"^module\s+hualien_lex\b", text, re.M):
-        fail(f"{netlist} holds no module hualien_lex")
+    netlist, text = load_netlist(args.netlist, args.work)
 
     library = os.path.join(args.work, "cells.v")
     cell_library(text, library)
