@@ -2,7 +2,6 @@
 import argparse
 import os
 import subprocess
-import sys
 import time
 
 from scan_shift import CHAINS, ROOT, cell_library, fail, load_netlist, trace_chains
