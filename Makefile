@@ -30,7 +30,7 @@ endef
 
 .DEFAULT_GOAL := eco
 
-.PHONY: FORCE formal synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE formal timing-excerpts synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -260,6 +260,13 @@ pin-order: $(ECO_STAMPS)/eco.done
 images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \
 	  RUN_LOG_NAME_STEM=images_$(STAGE) OPENROAD_CMD="openroad -gui"
+
+# worst sign-off paths and port budget paths of each mode and corner, for a run record
+timing-excerpts: SIGNOFF_OUT ?= build/signoff/hualien_lex
+timing-excerpts: EXCERPTS_WORK ?= build/scripts/timing_excerpts
+timing-excerpts:
+	test -n "$(EXCERPTS)" || { echo "timing-excerpts: give the folder as EXCERPTS=runs/<run>/timing"; exit 1; }
+	$(PYTHON) scripts/timing_excerpts.py $(SIGNOFF_OUT) --out $(EXCERPTS) --work $(EXCERPTS_WORK)
 
 include scripts/own_checks.mk
 include scripts/own_faults.mk
