@@ -28,9 +28,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.DEFAULT_GOAL := eco
+.DEFAULT_GOAL := vt
 
-.PHONY: FORCE formal timing-excerpts synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
+.PHONY: FORCE formal timing-excerpts vt synth floorplan place cts grt route eco final gds views signoff probe-bursts ci ci-place check-place check-floorplan check-vt \
   check-final scan-shift-final report-timing congestion images pin-order
 
 # synthesis reads only the clock period from the SDC. The floorplan step copies the current SDC in again, so
@@ -109,8 +109,7 @@ gds: $(STAMPS)/final.done
 
 # eco: hold repair of the scan enable in shift, then timing, slew and capacitance repair on the routed database
 # with extracted wires and a new route, written as the flow variant eco and taken to GDS there. The base variant
-# stays as routed, and the eco variant is the hand-off database that sign-off, the own checks and the views
-# read. The margins cover the change of a new route.
+# stays as routed. The margins cover the change of a new route.
 ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
@@ -146,17 +145,44 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
 
 eco: $(ECO_STAMPS)/eco.done
 
+# vt: threshold-voltage swaps on the ECO's routed database for setup that its new route took. The three
+# flavours of a cell share one layout, so no wire moves and no route follows. Written as the flow variant vt,
+# the hand-off database that sign-off, the own checks and the views read.
+VT_RESULTS := $(WORK)/results/asap7/hualien_lex/vt
+VT_STAMPS := $(WORK)/stamps/vt
+VT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK) FLOW_VARIANT=vt NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+$(VT_STAMPS)/vt.sha: $(ECO_STAMPS)/eco.done FORCE
+	$(call stamp,$(ECO_RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/eco_extract.tcl,echo $(ECO_SETUP_MARGIN);)
+
+$(VT_STAMPS)/vt.done: $(VT_STAMPS)/vt.sha
+	mkdir -p $(VT_RESULTS) $(WORK)/reports/asap7/hualien_lex/vt
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/
+	cp $(REPORTS)/synth_stat.txt $(WORK)/reports/asap7/hualien_lex/vt/
+	$(VT_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(ECO_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(VT_RESULTS)/5_route.spef RUN_LOG_NAME_STEM=5_5_vt_extract
+	grep -q '^eco_extract: done' $(WORK)/logs/asap7/hualien_lex/vt/5_5_vt_extract.log
+	$(VT_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) ECO_INPUT=$(ECO_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(VT_RESULTS)/5_route.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_5_vt
+	grep -q '^eco_vt: done' $(WORK)/logs/asap7/hualien_lex/vt/5_5_vt.log
+	$(VT_ORFS) do-finish
+	$(VT_ORFS) do-gds
+	touch $@
+
+vt: $(VT_STAMPS)/vt.done
+
 # hand-off views: netlist, LEF, SPEF, the constraints and a Liberty model for each corner, each corner in a
 # session of its own, since with both loaded the fast model takes the slow corner's delays
-views: $(ECO_STAMPS)/eco.done
+views: $(VT_STAMPS)/vt.done
 	for corner in slow fast; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
-	  grep -q "^views: $$corner written" $(WORK)/logs/asap7/hualien_lex/eco/views_$$corner.log || exit 1; \
+	  $(VT_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	  grep -q "^views: $$corner written" $(WORK)/logs/asap7/hualien_lex/vt/views_$$corner.log || exit 1; \
 	done
 	for mode in func bist shift; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) CORNERS=slow VIEW_MODE=$$mode \
+	  $(VT_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) CORNERS=slow VIEW_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=views_sdc_$$mode; \
-	  grep -q "^views: $$mode constraints written" $(WORK)/logs/asap7/hualien_lex/eco/views_sdc_$$mode.log || exit 1; \
+	  grep -q "^views: $$mode constraints written" $(WORK)/logs/asap7/hualien_lex/vt/views_sdc_$$mode.log || exit 1; \
 	done
 
 # sign-off
@@ -165,19 +191,19 @@ views: $(ECO_STAMPS)/eco.done
 OWN_CHECKS ?= check-final scan-shift-final scan-capture-final reset-xcheck
 SIGNOFF_ARGS ?=
 
-signoff: $(ECO_STAMPS)/eco.done
+signoff: $(VT_STAMPS)/vt.done
 	rm -f $(WORK)/signoff.failed
-	signoff run signoff/hualien_lex.toml -D results=$(BUILD)/results/asap7/hualien_lex/eco -j $(NUM_CORES) \
+	signoff run signoff/hualien_lex.toml -D results=$(BUILD)/results/asap7/hualien_lex/vt -j $(NUM_CORES) \
 	  $(SIGNOFF_ARGS) || touch $(WORK)/signoff.failed
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || touch $(WORK)/signoff.failed; done
 	test ! -e $(WORK)/signoff.failed
 
-check-final: $(ECO_STAMPS)/eco.done
-	$(MAKE) --no-print-directory check-floorplan STAGE=6_final VARIANT=eco
-	$(MAKE) --no-print-directory check-vt STAGE=6_final VARIANT=eco
+check-final: $(VT_STAMPS)/vt.done
+	$(MAKE) --no-print-directory check-floorplan STAGE=6_final VARIANT=vt
+	$(MAKE) --no-print-directory check-vt STAGE=6_final VARIANT=vt
 
-scan-shift-final: $(ECO_STAMPS)/eco.done
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final VARIANT=eco
+scan-shift-final: $(VT_STAMPS)/vt.done
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final VARIANT=vt
 
 # ci
 # the steps run one by one so that the count printed is the count that ran. The first failure stops the
@@ -251,11 +277,11 @@ congestion:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/congestion.tcl) CHECK_ODB=$(STAGE).odb RUN_LOG_NAME_STEM=congestion_$(STAGE)
 
 # east pin order for the tape writer, from the hand-off database
-pin-order: $(ECO_STAMPS)/eco.done
-	rm -f $(WORK)/reports/asap7/hualien_lex/eco/east_pin_order.txt
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/pin_order.tcl) \
-	  PIN_ORDER_FILE=$(WORK)/reports/asap7/hualien_lex/eco/east_pin_order.txt RUN_LOG_NAME_STEM=pin_order
-	grep -q '^pin_order: pass' $(WORK)/logs/asap7/hualien_lex/eco/pin_order.log
+pin-order: $(VT_STAMPS)/vt.done
+	rm -f $(WORK)/reports/asap7/hualien_lex/vt/east_pin_order.txt
+	$(VT_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/pin_order.tcl) \
+	  PIN_ORDER_FILE=$(WORK)/reports/asap7/hualien_lex/vt/east_pin_order.txt RUN_LOG_NAME_STEM=pin_order
+	grep -q '^pin_order: pass' $(WORK)/logs/asap7/hualien_lex/vt/pin_order.log
 
 images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/images.tcl) CHECK_ODB=$(STAGE).odb \

@@ -14,8 +14,8 @@ CAPTURE_WORK ?= build/scripts/scan_capture/$(SCAN_STAGE)
 scan-capture:
 	$(PYTHON) scripts/scan_capture.py $(SCAN_ODB) --work $(CAPTURE_WORK)
 
-scan-capture-final: $(ECO_STAMPS)/eco.done
-	$(MAKE) --no-print-directory scan-capture SCAN_STAGE=6_final VARIANT=eco
+scan-capture-final: $(VT_STAMPS)/vt.done
+	$(MAKE) --no-print-directory scan-capture SCAN_STAGE=6_final VARIANT=vt
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py

@@ -2,7 +2,7 @@ if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
   if {[file pathtype $odb] ne "absolute"} { set odb [file join $::env(RESULTS_DIR) $odb] }
 } else {
-  set odb [file join [file dirname $::env(RESULTS_DIR)] eco 6_final.odb]
+  set odb [file join $::env(RESULTS_DIR) 6_final.odb]
 }
 read_db $odb
 set block [ord::get_db_block]
