@@ -53,16 +53,16 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to [get_cells {u_
 # capture
 # the tester pulses clk_core and clk_fab in separate capture cycles, so a functional crossing between the two
 # never launches and captures in one cycle. The crossings end on the register file's configuration copies,
-# snapshot copies and the first stages of its synchronizers, and are bounded to one tester period without clock
-# latency and a hold check, as in func. The chain's own crossing ends on an SI pin behind the lockup latch and
-# keeps its checks.
+# snapshot copies and the first stages of its synchronizers. They keep the func bound of 1.25 ns without clock
+# latency and hold check, well inside the tester period, because the limits allow no longer set_max_delay. The
+# chain's own crossing ends on an SI pin behind the lockup latch and keeps its checks.
 set to_core [get_pins {u_regs.cfg_lane_enable*/D u_regs.cfg_depth_limit*/D u_regs.cfg_valid*/D
   u_regs.u_cfg_req_sync.first_stage*/D u_regs.u_snap_req_sync.first_stage*/D u_regs.u_bist_req_sync.first_stage*/D}]
 set to_fab [get_pins {u_regs.copy_*/D u_regs.u_cfg_ack_sync.first_stage*/D u_regs.u_snap_ack_sync.first_stage*/D
   u_regs.u_bist_ack_sync.first_stage*/D u_regs.u_core_ready_sync.first_stage*/D}]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fab] -to $to_core
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fab] -to $to_core
 set_false_path -hold -from [get_clocks clk_fab] -to $to_core
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $to_fab
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $to_fab
 set_false_path -hold -from [get_clocks clk_core] -to $to_fab
 
 # functional ports
