@@ -608,11 +608,12 @@ The bist constraints read the func constraints and add one case analysis.
 The shift constraints stand alone. The table lists every path exception and
 every case analysis that removes paths, with the endpoints that it covers on
 the eco database of run rel-b230881 at the slow corner. The counts come from
-``scripts/count_exceptions.tcl`` at commit 6a96345 and are kept in
-``runs/exceptions``, where ``shift_before.tsv`` counts the shift constraints
-of commit d457a9b. A path exception covers the endpoints of the paths that
-it matches. A case analysis covers the endpoints whose worst setup or hold
-slack moves by more than 0.01 ps when it is lifted.
+``scripts/count_exceptions.tcl`` at commit 4070a3a on the constraints of
+commit 6de260e and are kept in ``runs/exceptions``, where
+``shift_before.tsv`` counts the shift constraints of commit d457a9b. A path
+exception covers the endpoints of the paths that it matches. A case analysis
+covers the endpoints whose worst setup or hold slack moves by more than
+0.01 ps when it is lifted.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +699,7 @@ slack moves by more than 0.01 ps when it is lifted.
        bist reads the func constraints.
    * - shift
      - scan_mode held at 1
-     - 3,633 setup and 2 hold, flop D pins behind the stack macros' read
+     - 3,605 setup and 2 hold, flop D pins behind the stack macros' read
        data and the reset synchronizers' outputs.
      - scan_mode is static through a scan test, and the scan shift and
        capture simulations hold it at 1. The legs it removes are timed at
@@ -712,6 +713,27 @@ slack moves by more than 0.01 ps when it is lifted.
        the timer finds paths from these flops only to their own second
        and third stages, so their removal time has no effect. Without the
        exception removal misses by 60 ps at SS.
+   * - shift
+     - set_max_delay 1.25 ns without clock latency, and set_false_path
+       -hold, from clk_fab to the register file's configuration copies and
+       request synchronizers
+     - 29 setup and 29 hold. cfg_lane_enable 16, cfg_depth_limit 9,
+       cfg_valid and the first stages of the configuration, snapshot and
+       BIST request synchronizers.
+     - In a scan test the tester pulses clk_core and clk_fab in separate
+       capture cycles, clk_core first, so no crossing between them
+       launches and captures in one cycle, and the scan capture
+       simulation applies the same sequence. The crossings keep the func
+       bound, the longest that the limits allow, well inside the 10 ns
+       tester period. The chain's own crossing ends on an SI pin and keeps
+       its checks.
+   * - shift
+     - set_max_delay 1.25 ns without clock latency, and set_false_path
+       -hold, from clk_core to the register file's snapshot copies and
+       acknowledge synchronizers
+     - 353 setup and 353 hold. The snapshot copies and the first stages of
+       the acknowledge and core-ready synchronizers.
+     - As above.
 
 Shift times scan_en as a tester input at 40% of the 10 ns period, like
 scan_in. Its tree reaches 25,738 scan enable pins of scan flops and clock
