@@ -292,6 +292,15 @@ of M1 to M5, with the bench of commit c032878.
        tb/formal/bist_run.sby, pass. Mutant run bench-assert, 29 of 30 and
        19 of 20 (Bench, coverage and mutants, section Cut timing against
        the stopped lexer).
+   * - L1
+     - The CI script printed a fixed "ci: 6 passed, 0 failed" after make,
+       whatever ran.
+     - low
+     - make ci runs its steps one by one and prints the count of those
+       that ran, and on a failure the step that failed and how many were
+       not run.
+     - make ci with a planted list of three steps, the second false:
+       "ci: 1 passed, 1 failed, 1 not run", exit status 2.
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no

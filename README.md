@@ -88,35 +88,46 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/hualien_lex.toml --only lock,design,bench,coverage,mutants` (bench runs on the RTL,
-coverage and mutants), the burst runs (`make probe-bursts`, a listed miss, so their verdict reads OPEN), the flow
-through global placement with its placement checks (`make ci-place`), the four-state reset simulation, the scan
-shift simulation on the placed netlist and `signoff run --early` on the placed database.
+coverage and mutants), the BIST collar proof (`make formal`), the burst runs (`make probe-bursts`, listed misses,
+so their verdict reads OPEN), the flow through global placement with its placement checks (`make ci-place`), the
+four-state reset simulation, the scan shift simulation on the placed netlist and `signoff run --early` on the
+placed database. It prints the count of the steps that ran and stops at the first failure.
+
+The command that rebuilds everything from a clean checkout, to GDS, sign-off and the own checks:
+
+    make signoff NUM_CORES=12
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage to GDS and the ECO, then the whole `signoff run` and the project's own checks on the eco variant |
-| `make views` | hand-off views of the eco variant: netlist, LEF, SPEF, the three mode constraints and a Liberty model for each corner |
-| `make eco` | timing, slew and capacitance repair of the routed database and a new route, as the flow variant `eco`, to GDS: the hand-off database |
+| `make eco` | hold repair of the scan enable in shift, then timing, slew and capacitance repair of the routed database on extracted wires and a new route, as the flow variant `eco` |
+| `make vt` | threshold-voltage swaps on the eco variant for the setup that its new route took, with every wire kept, as the flow variant `vt`: the hand-off database |
+| `make signoff` | every stage to the `vt` variant, then the whole `signoff run` and the own checks on it |
+| `make views` | hand-off views of the `vt` variant in `build/flow/results/asap7/hualien_lex/vt/views`: GDS, netlist, LEF abstract, SPEF, the constraints of each mode written flat, and a Liberty model for each corner |
+| `make pin-order` | the east-edge pin order for the tape writer from the hand-off database, checked for side and tape order |
+| `make timing-excerpts EXCERPTS=runs/<run>/timing` | worst sign-off paths and port budget paths of each mode and corner |
+| `make formal` | the BIST collar proof by k-induction (`tb/formal`) |
 | `make probe-bursts` | the burst runs of `signoff/bursts.toml` |
 | `make own-faults` | each own check on an input with a planted fault; passes only if every check fails there |
 | `make report-timing STAGE=... MODES=...` | the flow's timing summary of a stage in each mode |
-| `make images STAGE=...` | layout pictures of a stage |
+| `make images STAGE=... VARIANT=...` | layout pictures of a stage |
 | `make model` | the Murphi models of record order and the row pool (needs `rumur`) |
 | `python3 model/make_cases.py` | regenerates the case sets in `tests/cases` from the reference model |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is the sign-off of this block, and
-OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform), Yosys with read_slang, Verilator, Icarus
-Verilog, python3, Debian's libjemalloc2 for the route and ECO stages and, for `make model`, rumur.
+OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform), Yosys with read_slang, SymbiYosys with z3,
+Verilator, Icarus Verilog, python3, Debian's libjemalloc2 for the route and ECO stages and, for `make model`,
+rumur.
 
-The detailed router's first iterations peak at about 44 GB. On a 48 GB machine the route stage needs swap
-(a 40 GB swap file served here); jemalloc returns the memory between batches, which glibc's allocator did not.
-The release run's route took 83 minutes at 14 threads, the whole flow from synthesis to GDS about two and a
-half hours, and `make eco`, whose new route took 92 minutes at 12 threads (peak 46.3 GB), about two hours.
+The detailed router peaks at about 44 GB. On a 48 GB machine the route stages need swap (a 40 GB swap file
+served here); jemalloc returns the memory between batches, which glibc's allocator did not. In the release run
+rel-4919ff9 at 12 threads, synthesis to global route took 48 minutes, the detailed route 93 minutes (peak
+44.7 GB), the ECO to GDS 113 minutes with its new route of 90 minutes (peak 43.0 GB), the vt stage about 20
+minutes and the whole sign-off about an hour, followed by the own checks.
 
 ## Documents
 
