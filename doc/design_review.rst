@@ -301,6 +301,21 @@ of M1 to M5, with the bench of commit c032878.
        not run.
      - make ci with a planted list of three steps, the second false:
        "ci: 1 passed, 1 failed, 1 not run", exit status 2.
+   * - L2
+     - Setup at SS had +8.4 ps left in run rel-b230881, with no record of
+       where the worst paths lie, and a larger hold fix could take it.
+     - medium
+     - The hold fix adds delay only where setup leaves room (30 ps kept at
+       each endpoint). After the new outline the worst paths at SS are the
+       east port budget from m_axis_tready into the packer (+15.9 ps), the
+       token bus from the crossbar counts into the reorder row ends
+       (+27.2 ps), the lane loop (+27.4 ps, lane 15 pending to byte_class)
+       and the beat broadcast into the lanes (+75.0 ps). The ECO's new
+       route took 22 ps from the record-event register into the reorder
+       write data, and four threshold-voltage swaps on that path gave it
+       back without moving a wire.
+     - Sign-off of run rel-4919ff9, vt variant: setup +15.9 ps at SS in
+       func and bist, hold met in every mode (+0.9 ps at FF).
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no

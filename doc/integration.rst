@@ -9,11 +9,8 @@ The chip places eight copies. The ports, registers and the rules that the
 DMA and the tape writer must keep are those of the Hualien-LEX interface
 document, and this note adds what chip integration needs beyond them.
 
-Figures measured on the layout come from run rel-b230881 (its eco variant,
-which is the hand-off database) unless another run is named. That run was
-made with the earlier outline of 314.766 x 159.383 um. The outline below is
-the one in the flow settings now, and the release run with it is not yet
-complete.
+Figures measured on the layout come from the release run rel-4919ff9 (its
+vt variant, which is the hand-off database) unless another run is named.
 
 Outline and pins
 ----------------
@@ -164,18 +161,18 @@ is 10 ps on both. In shift mode the tester drives both clock pins from one
 
 The table gives the insertion delay from each clock pin to the register
 clock pins inside the block (25,008 on clk_core, 465 on clk_fab, the macros
-aside), from the sign-off timing of run rel-b230881 in func mode, in ps.
+aside), from the sign-off timing of run rel-4919ff9 in func mode, in ps.
 Skew is the spread between the earliest and the latest register.
 
 =========  ======  ==========  ==========  ==========  =======
 clock      corner  mean        earliest    latest      skew
 =========  ======  ==========  ==========  ==========  =======
-clk_core   SS      376.9       337.6       407.8       70.2
-clk_core   TT      277.3       245.5       300.3       54.8
-clk_core   FF      221.3       194.8       242.2       47.4
-clk_fab    SS      123.9       115.5       130.7       15.2
-clk_fab    TT      91.1        83.5        98.0        14.5
-clk_fab    FF      73.2        65.9        80.4        14.5
+clk_core   SS      358.8       310.5       401.5       91.0
+clk_core   TT      263.3       228.2       293.6       65.4
+clk_core   FF      209.9       181.7       233.5       51.7
+clk_fab    SS      124.8       119.0       131.7       12.7
+clk_fab    TT      92.1        86.3        98.3        12.0
+clk_fab    FF      74.3        68.4        80.8        12.4
 =========  ======  ==========  ==========  ==========  =======
 
 The Liberty models contain this insertion delay in their arcs. The port
