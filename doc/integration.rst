@@ -88,8 +88,9 @@ position. The script otherwise stops with the misplaced pins named. A
 database other than the default is named by CHECK_ODB, a path or a file name
 under the variant's results folder.
 
-In run rel-b230881 the east pins run from 3.996 um (m_axis_tdata[255]) to
-155.388 um (m_axis_tvalid) above the south-east die corner.
+In run rel-4919ff9 the east pins run from 3.996 um (m_axis_tdata[255]) to
+154.380 um (m_axis_tvalid) above the south-east die corner, all on M4. The
+list of that run is runs/rel-4919ff9/east_pin_order.txt.
 
 Power
 -----
@@ -116,18 +117,18 @@ and is given by the LEF.
 Static IR drop must stay within 3% per rail (21 mV) for the block and the
 chip grid together, because the drops of the two levels add. The block's own
 drop is measured from its M9 pins, each held at the ideal supply, with the
-power of the workload run (177.8 mW, 142.3 mW of it the macros). The chip
+power of the workload run (177.7 mW, 142.3 mW of it the macros). The chip
 grid from the supply bumps to the block's M9 straps may use the rest.
 
 =====  ===============================  =====================================
-rail   block's own drop (rel-b230881)   left for the chip grid
+rail   block's own drop (rel-4919ff9)   left for the chip grid
 =====  ===============================  =====================================
-VDD    1.17% (8.18 mV, estimate)        1.83% (12.8 mV)
-VSS    1.05% (7.32 mV, estimate)        1.95% (13.7 mV)
+VDD    1.18% (8.26 mV, estimate)        1.82% (12.7 mV)
+VSS    1.05% (7.38 mV, estimate)        1.95% (13.6 mV)
 =====  ===============================  =====================================
 
-The worst drop is at the reorder banks in the east strip (VDD at reorder
-bank 2, VSS at bank 0). The chip grid must reach every M9 strap, because a
+In run rel-b230881, with the same grid, the worst drop was at the reorder
+banks in the east strip (VDD at reorder bank 2, VSS at bank 0). The chip grid must reach every M9 strap, because a
 strap fed from further away raises the block's share above these figures.
 The SRAM models carry no power, so the figures rest on this assumed macro
 power:
@@ -245,7 +246,7 @@ on the workload that the interface document states (section Throughput and
 latency): records of 96 to 160 bytes, each averaging at least 6 bytes per
 token and padded with spaces to whole beats, with lengths and contents mixed
 so that token runs do not line up across lanes. The sign-off bench of run
-rel-b230881 measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
+rel-4919ff9 measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
 on the same records unpadded, at one beat per cycle.
 
 Traffic in which every lane meets a run of tokens in the same cycles falls
@@ -262,7 +263,7 @@ at 9.729 bytes per cycle. These figures come from the burst runs of commit
 
 With all lanes idle and the record oldest, the last token of a 16-byte
 record leaves the east port 24 clk_core cycles after its beat is accepted,
-against a bound of 26 (the sign-off bench of run rel-b230881). It leaves one
+against a bound of 26 (the sign-off bench of run rel-4919ff9). It leaves one
 cycle later when the last byte gives two tokens (the Hualien-LEX design
 plan, section Pipeline and latency).
 
@@ -291,7 +292,7 @@ not depend on SRAM contents. A scan test runs as follows:
    next pattern shifts in.
 
 scan_en is also the test enable of the clock gates. The shift simulation of
-the final netlist of run rel-b230881 gave these chains. Every ASAP7 scan
+the final netlist of run rel-4919ff9 gave these chains. Every ASAP7 scan
 flop drives its successor from QN, so a chain of odd length delivers its
 data inverted.
 
@@ -309,7 +310,7 @@ BIST
 
 A BIST run tests all 20 macros at once with March C- at the clk_core rate
 and ends within 11,999 clk_core cycles. The sign-off bench of run
-rel-b230881 measured 5,161 cycles. A run proceeds as follows:
+rel-4919ff9 measured 5,161 cycles, on the RTL and on the final netlist. A run proceeds as follows:
 
 1. Hold scan_mode and scan_en low and keep the west stream idle
    (s_axis_tvalid low) with every tape sent.
@@ -378,9 +379,9 @@ view with a 10% derate, so figures that depend on them are estimates.
 Status
 ------
 
-The block is not signed off. In the whole ``signoff run`` on the eco variant
-of run rel-b230881 only the slack check misses its target. These items are
-open and stand in the sign-off's pending list with their figures:
+The block is not signed off. In the whole ``signoff run`` on the vt variant
+of run rel-4919ff9 every check passes except the clock slew on two pins,
+which stands in the sign-off's pending list with the other open items:
 
 .. list-table::
    :header-rows: 1
@@ -389,20 +390,24 @@ open and stand in the sign-off's pending list with their figures:
    * - item
      - figure
      - run
-   * - hold at FF, every mode
-     - -7.1 ps on 5 of 52,195 endpoints, all at SRAM macro input pins
-     - rel-b230881
+   * - clock slew at TT
+     - 64.9 ps against 60 ps on 2 of 25,473 clock pins, on the leaf of the
+       reorder bank 2 BIST collar
+     - rel-4919ff9
    * - throughput with token runs in step on every lane
      - 11.711 to 15.634 bytes per cycle against 16, and 9.729 with
        records cut on dense rounds
      - burst runs of commit 96027f7
    * - bench against mutants
-     - two mutant survivors, and the Murphi case M3 not caught at the ports
-     - bench4-mutants
+     - one drawn mutant survives (the cut_recent reload 15 to 14), and the
+       sign-off counts the BIST collar mutant that a proof shows equivalent
+       at the ports
+     - bench-assert
 
 Some parts of the hand-off are not judged by the sign-off command. The
 Liberty models and the LEF are not compared with the layout. No ATPG pattern
-set or fault coverage is delivered, and the chains are checked by the shift
-simulation alone. The IR drop and the SRAM timing rest on assumed macro
-power and a typical-only SRAM view. The views script in its present form was
-run on the eco database of run rel-b230881.
+set or fault coverage is delivered; the chains are checked by the shift
+simulation and by one capture per clock with unknown SRAM data. The IR drop
+and the SRAM timing rest on assumed macro power and a typical-only SRAM
+view. The views were built from the vt database of run rel-4919ff9 with the
+scripts of commit ad85cba, one corner and one mode a session.

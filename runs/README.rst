@@ -79,3 +79,30 @@ the design area of the flow's report, cells and the 20 macros.
      - 0
      - 0 router violations; 0 DRC markers judged
      - 28,179
+   * - rel-4919ff9
+     - commit c02ff05 (frozen), flow of commit 4919ff9 on the 2:1 outline
+     - GDS with a converged route; flow timing after global route
+     - +1.3
+     - 0
+     - +3.1
+     - 0
+     - 0 router violations
+     - 24,973 (synthesis)
+   * - rel-4919ff9, eco variant
+     - commit c02ff05 (frozen), ECO of commit 383d258
+     - scan_en repair in shift, repair on extracted wires, new route, GDS and the whole sign-off
+     - -11.8 (sign-off, extracted)
+     - -16.2
+     - +0.9 (sign-off, extracted)
+     - 0
+     - 0 router violations; 0 DRC markers judged
+     - 28,042
+   * - rel-4919ff9, vt variant
+     - commit c02ff05 (frozen), vt stage of commit 78b5066
+     - four threshold-voltage swaps, GDS and the whole sign-off (the hand-off database)
+     - +15.9 (sign-off, extracted)
+     - 0
+     - +0.9 (sign-off, extracted)
+     - 0
+     - 0 router violations; 0 DRC markers judged
+     - 28,042
