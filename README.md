@@ -7,79 +7,81 @@ four 64-bit tokens to a beat. Every lane keeps its nesting stack in a 256x32 SRA
 form the reorder buffer. An AHB-Lite slave on the 400 MHz fabric clock holds configuration, counters and BIST
 results. All 20 macros have a March C- BIST collar, and the flops form 16 scan chains.
 
-![Routed block, run rel-b230881: stack macros in pairs along the north and south edges, reorder banks at the east end](runs/rel-b230881/layout.png)
+![Routed block, run rel-4919ff9: stack macros in pairs along the north and south edges, reorder banks at the east end](runs/rel-4919ff9/layout.png)
 
 ## Targets and results
 
-The RTL is frozen at commit c02ff05. Layout and sign-off figures come from the release run rel-b230881: the
-flow of commit b230881 from an empty build folder to GDS with a converged detailed route, then `make eco`
-(repair on the extracted wires and a new route), and the whole `signoff run` on each database with extracted
-parasitics. The base stages' inputs are unchanged from that commit to the one that carries these figures.
-The eco variant is the hand-off database; base figures are in the run record. Run names refer to `runs/`.
+Release 1.0 is the commit whose message begins "Release 1.0"; its figures come from the release run rel-4919ff9, whose sign-off read the checkout of commit ad85cba. The RTL is frozen at commit c02ff05. Layout and sign-off figures come from the
+release run rel-4919ff9: the flow of commit 4919ff9 from an empty build folder to the routed database, the ECO
+of commit 383d258 (`make eco`), the threshold-voltage stage of commit 78b5066 (`make vt`), and the whole
+`signoff run` in every mode at the slow, typical and fast corners on the vt variant, the hand-off database,
+with the checkout of commit ad85cba (`runs/rel-4919ff9/record.rst`). Run names refer to `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, func and bist | 1.25 ns, slack >= 0 | +8.4 ps | rel-b230881 eco, signoff slack |
-| hold at FF, every mode | slack >= 0 | -7.1 ps on 5 SRAM macro input pins (a listed miss) | rel-b230881 eco, signoff slack |
-| shift mode setup | 10 ns, reset pins bounded to 1.25 ns | +107.4 ps | rel-b230881 eco, signoff slack |
-| slew | 0.32 ns | met at every pin | rel-b230881 eco, signoff electrical |
-| static IR drop | within 3% per rail | VDD 1.17%, VSS 1.05% | rel-b230881 eco, signoff ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS clean | rel-b230881 eco, signoff routing, drc, lvs |
+| clk_core setup at SS, func and bist | 1.25 ns, slack >= 0 | +15.9 ps (east port budget m_axis_tready); +27.2 ps inside the block | rel-4919ff9 vt, signoff slack |
+| hold, every mode and corner | slack >= 0 | +0.9 ps at FF, +7.9 ps at TT, +11.0 ps at SS; every SRAM macro input met | rel-4919ff9 vt, signoff slack |
+| shift mode setup | 10 ns, scan_en and test pins at 40% of the period | +877.0 ps at SS (a capture crossing bounded to 1.25 ns) | rel-4919ff9 vt, signoff slack |
+| slew, capacitance, fanout | 0.32 ns data slew | met at every pin | rel-4919ff9 vt, signoff electrical |
+| clock slew | 60 ps at TT | 64.9 ps on 2 of 25,473 clock pins (a listed miss) | rel-4919ff9 vt, signoff clocks |
+| static IR drop | within 3% per rail | VDD 1.18% (8.26 mV), VSS 1.05% (7.38 mV), estimates on assumed macro power | rel-4919ff9 vt, signoff ir |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS clean | rel-4919ff9 vt, signoff routing, drc, lvs |
 | throughput, records padded to whole beats | 16 bytes per cycle sustained on the workload, each record at least 6 bytes per token | 16.000 on the workload; 11.711 to 15.634 with token runs in step on every lane, and 9.729 with records cut on dense rounds in step (listed misses, outside the rating) | signoff bench, test=workload; burst runs of commit 96027f7 |
 | idle latency, 16-byte record | at most 26 cycles | 24 (25 when the last byte gives two tokens) | signoff bench, test=latency |
-| BIST, all 20 macros | under 12,000 cycles | 5,161 | signoff bench, test=bist |
-| SLVT share | at most 28% of cells | 9.7% (13,954 of 143,146 cells) | rel-b230881 eco, check_vt |
-| scan | 16 chains within 5% | 16 chains of 1,591 to 1,592 flops; all shift 1,656 cycles in the final netlist | rel-b230881 eco, check_floorplan and scan_shift |
-| outline (frozen) | twice as wide as tall, 52% starting utilization | die 314.766 x 159.383 um (50,168 um2), core 310.662 x 154.980 um, 51.9% of synthesized area | rel-b230881 |
-| size | about 48,000 cells (locked planned size 96,000) | 142,125 cells after synthesis, 128,179 logic cells in the size check | rel-b230881, signoff size |
-| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 96.7% and 95.0% | rel-b230881, signoff coverage and mutants |
+| BIST, all 20 macros | under 12,000 cycles | 5,161, also in the final netlist | signoff bench and gatesim, test=bist |
+| SLVT share | at most 28% of cells | 9.6% (13,900 of 144,096 cells) | rel-4919ff9 vt, check_vt |
+| scan | 16 chains within 5%; capture independent of SRAM contents | 16 chains of 1,591 to 1,592 flops shift 1,656 cycles; capture with every SRAM read unknown leaves no flop unknown | rel-4919ff9 vt, scan_shift and scan_capture |
+| outline | die twice as wide as tall, 52% starting utilization, at most 50,200 um2 | die 316.800 x 158.400 um (50,181 um2, aspect 2.000), core 312.660 x 153.900 um, 51.9% of synthesized area | rel-4919ff9, signoff goals |
+| size | planned 130,000 cells, bar 1.5 times that | 142,125 cells after synthesis, 128,179 logic cells | rel-4919ff9, signoff size |
+| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 96.7% and 95.0% | rel-4919ff9, signoff coverage and mutants |
 
-The routed base variant ended with `SIGNOFF OPEN hualien_lex (not signed off): 27 passed; open: slack,
-electrical`. On the eco variant the electrical check passes and slack stays open (hold on 5 macro pins); its
-run reported the electrical check as failed only because the slew row was still in `signoff/pending`, which
-is now removed. Power on the workload of the base variant is 177.8 mW (142.3 mW of it the macros, from their
-Liberty models and the assumed 4 and 6 mW), clock latency 376 ps and skew 72 ps at SS, and 931,937 um of wire.
+The sign-off of the vt variant ended `SIGNOFF OPEN hualien_lex (not signed off): 27 passed; open: clocks; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` (record not applicable because that run wrote
+`runs/signoff.csv` with `--record`), and `signoff run --release` on the same database ended `SIGNOFF FAIL
+hualien_lex (not signed off): 28 passed; failed: clocks`, since the release bars fail an open item.
+
+Other figures of the vt variant: power on the workload 177.7 mW (142.3 mW of it the macros, from their Liberty models and the assumed 4 and 6 mW), clock latency 359 ps and skew 91 ps at SS,
+934,676 um of wire, cell area 21,301 um2 (58.7% of the core), 144,362 placed cells with fillers and taps.
 
 ## Status
 
-The block is **not signed off**. The full RTL passes every bench run, coverage and mutants, and is frozen. The
-release run reaches GDS with a converged detailed route and an ECO, and the whole `signoff run` in every mode
-at the slow and fast corners passes every check but slack, where hold misses by up to 7.1 ps at five SRAM
-macro pins. The burst throughput miss needs an architecture decision. Each open item is listed in `signoff/pending` with its figure, so the verdict
-reads OPEN.
+The block is **not signed off**: the whole sign-off of the release run ends OPEN on one listed miss, the clock
+slew at two clock pins. The RTL passes every bench run, coverage and mutants and is frozen. The release run went
+from an empty build folder to GDS with a converged route, an ECO and threshold-voltage swaps, and its sign-off
+passes slack (setup and hold in every mode at SS, TT and FF), electrical, crossings, constraints, routing, DRC,
+LVS and IR drop. Each open item stands in `signoff/pending` with its figure.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`), Murphi models of record order and
-  the row pool, reference model and case sets
-- RTL of the whole block at 16 lanes and 20 macros, frozen at commit c02ff05 with the outline
-- bench with twelve runs; `signoff run --only lock,design,bench,coverage,mutants` passes
-- scan swapped, stitched and reordered by clock leaf after the tree; clock trees with the macros on the register
-  tree; global route without overflow; detailed route converged to zero violations
-- in the release run's eco variant: lock, design, bench, coverage, mutants, gate-level simulation, size,
-  structure, equivalence, RTL proof, crossings, placement, grid, macros, routing, DRC, LVS, IR drop,
-  parasitics, corners, clocks, electrical, sdc, constrained, exceptions, power, goals and record pass (the run
-  printed `SIGNOFF FAIL ... 27 passed; failed: electrical; open: slack`, electrical only for the slew row that
-  was still pending)
-- the project's own checks on the final database (floorplan, SLVT share, reset simulation, scan shift), each
-  also seen to fail on a planted fault (`runs/own_faults.rst`); hand-off views (`make views`)
+  the row pool, reference model and case sets; the rated throughput is the sustained rate on the workload,
+  with the 6-byte average per record (interface, section Throughput and latency)
+- RTL of the whole block at 16 lanes and 20 macros, frozen at commit c02ff05; outline exactly 2:1
+- hold at the SRAM macro inputs, met after the route by a 15 ps higher hold target at macro inputs
+  (plan, section Hold at the SRAM inputs); scan_en timed in shift and repaired by the ECO
+- every timing exception listed with the endpoints that it covers and its support (plan, section Timing
+  exceptions); the cut timing check and the BIST collar proof (review row V1); CI counts what ran
+- in the release run's vt variant, every sign-off check but clocks passes; own checks (floorplan, SLVT share,
+  scan shift, scan capture, reset simulation, east pin order) pass on the same database; hand-off views built
+  from it
 
 Open (see `signoff/pending` and `runs/`):
-- hold at FF: -7.1 ps on 5 SRAM macro input pins after `make eco` (-3.3 ps on 14 endpoints before it); the
-  ECO's repair read +6.0 ps there, and its new route moved these wires by more
-  (`runs/rel-b230881/record.rst`)
-- throughput on rated traffic with arrays opened in step on every lane (13.2 to 15.6 bytes per cycle, the
-  burst runs of `signoff/bursts.toml`); trial builds with 12 or 16 token FIFO entries per lane meet it but
-  exceed the size bar and the outline, so it needs a decision on the token store, a burst condition in the
-  specification or a larger block (doc/plan.rst, section Throughput)
-- the planned cell count: the locked planned size (96,000) is twice the requirements' estimate, and synthesis
-  gives about 128,000 logic cells
-- two mutant survivors and the Murphi case M3, which the bench cannot separate at the ports
-  (`runs/mutants.rst`)
+- clock slew at TT: 64.9 ps against 60 ps on 2 of 25,473 clock pins, on the clock leaf of the reorder bank 2
+  BIST collar, after the ECO's new route (`runs/rel-4919ff9/record.rst`)
+- throughput with token runs in step on every lane: 11.711 to 15.634 bytes per cycle, and 9.729 with records
+  cut on dense rounds, outside the rating (the burst runs of `signoff/bursts.toml`, review rows C1 and C2)
+- one mutant survivor (the cut_recent reload), since the interface gives no cycle at which a cut record's lane
+  is free again, and the BIST collar mutant, which a proof shows equivalent at the ports but the sign-off still
+  counts (`runs/mutants.rst`)
+- the release run was not one `make signoff`: the shift constraints changed after its ECO, and the stage stamps
+  would have rerun the ECO, so the vt stage, the sign-off and the own checks ran directly on its databases
+  (`runs/rel-4919ff9/record.rst`, section Stamps of this run); a rebuild from the release commit reruns the ECO
 
 Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
-netlist), `scripts/reset_xcheck.py` (four-state reset simulation in Icarus), `scripts/check_floorplan.tcl`
-(outline, utilization, macros, pin sides and east pin order, scan chains), `scripts/check_vt.tcl` (SLVT share)
-and `flow/scripts/check_place.tcl`.
+netlist), `scripts/scan_capture.py` (one capture per clock with every SRAM read unknown, in Icarus),
+`scripts/reset_xcheck.py` (four-state reset simulation in Icarus), `scripts/check_floorplan.tcl` (outline,
+utilization, macros, pin sides and east pin order, scan chains), `scripts/check_vt.tcl` (SLVT share),
+`flow/scripts/pin_order.tcl` (east pin order for the tape writer) and `flow/scripts/check_place.tcl`. Each was
+seen to fail on a planted fault (`runs/own_faults.rst`, `runs/scan_capture.rst`).
 
 ## Building and testing
 
