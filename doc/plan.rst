@@ -769,17 +769,20 @@ of the shift constraints on the same database gave the figures below
 
 scan_en reaches its last enable pin about 2.2 ns after the pin at SS,
 through a chain of 37 buffers, so it settles 3.6 ns inside the shift cycle.
-Two hold misses are left open. The 29 clk_fab to clk_core D pins (the
-request synchronizers' first stages, cfg_lane_enable, cfg_depth_limit and
-cfg_valid) miss by up to 226 ps at SS when the tester pulses both clocks in
-one capture cycle, because clk_fab reaches u_regs.snap_req 0.31 ns before
-clk_core reaches its synchronizer. The scan enable pins of
-u_regs.err_count[0] and snap_err_count[0] miss by up to 68 ps at SS (21
-pins, 24 at FF), where a short scan_en branch meets a late clk_core leaf.
-The flow repairs neither, because it cuts scan_en and the crossings between
-the clocks. Delay cells on those 53 inputs, placed by an ECO that also
-loads the shift constraints, would clear both. In func the 29 D pins keep
-at least 0.69 ns of setup slack at SS, so the delay costs nothing there.
+Both hold misses that this showed are closed. The 29 clk_fab to clk_core D
+pins missed by up to 226 ps at SS when both clocks pulsed in one capture
+cycle. The tester captures one clock at a time, so these crossings are
+bounded to 1.25 ns without clock latency and hold check, as in func (table
+above), and the scan capture check of the final netlist pulses clk_core and
+clk_fab in separate cycles. The scan enable pins of u_regs.err_count[0],
+snap_err_count[0] and the other register-file flops that the scan_en port
+net reached directly missed by up to 68 ps at SS. The flow cuts scan_en,
+so the ECO's shift pass, which reads these constraints, puts delay buffers
+at the scan_en port ahead of the whole tree (six in run rel-4919ff9, from
+-34.1 ps at FF to the 20 ps target, setup in shift still above 3.1 ns). The
+sign-off of the vt variant of run rel-4919ff9 meets shift with setup
++877.0 ps at SS, limited by a capture crossing under its 1.25 ns bound, and
+hold +0.9 ps at FF.
 
 Clocks, resets and crossings
 ----------------------------
