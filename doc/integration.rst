@@ -77,8 +77,8 @@ pins             signals
 305 to 307       m_axis_tlast, m_axis_tready, m_axis_tvalid
 ===============  ==============================================================
 
-``make pin-order`` reads the final layout of the eco variant and writes
-``build/flow/reports/asap7/hualien_lex/eco/east_pin_order.txt``. After two
+``make pin-order`` reads the final layout of the vt variant, the hand-off
+database, and writes ``build/flow/reports/asap7/hualien_lex/vt/east_pin_order.txt``. After two
 comment lines (the generating script and target, the source database and the
 die size), the file holds one row per pin with its index from the south, its
 name, its layer and the x and y of its centre in um from the south-west die
@@ -333,22 +333,25 @@ sort.
 Views
 -----
 
-The hand-off database is the eco variant of the flow. ``make eco`` repairs
-timing and slew on the routed database, routes it again and takes it to
-GDS. ``make views`` then writes every view from that final database into
-``build/flow/results/asap7/hualien_lex/eco/views``. Each corner is written
-in an OpenROAD session of its own, because with both corners loaded the
-fast model takes the slow corner's clock to output. The slow session also
-writes the views that do not depend on a corner.
+The hand-off database is the vt variant of the flow. ``make eco`` repairs
+scan_en in shift and timing and slew on the routed database and routes it
+again, and ``make vt`` swaps cells on the paths that the new route slowed
+for a faster flavour of the same layout and takes the result to GDS.
+``make views`` then writes every view from that final database into
+``build/flow/results/asap7/hualien_lex/vt/views``. Each corner, and each
+mode's constraints, is written in an OpenROAD session of its own, because
+with both corners loaded the fast model takes the slow corner's clock to
+output. The slow session also writes the views that do not depend on a
+corner.
 
 =============  ===========================  ============================================
 view           file                         source
 =============  ===========================  ============================================
-GDS            hualien_lex.gds              copy of the final GDS merge of ``make eco``
+GDS            hualien_lex.gds              copy of the final GDS merge of ``make vt``
 netlist        hualien_lex.v                write_verilog, without fill, tap and decap
 LEF            hualien_lex.lef              write_abstract_lef -bloat_occupied_layers
 SPEF           hualien_lex.spef             copy of the final stage's extraction
-constraints    hualien_lex_func.sdc         copies of the three mode constraints
+constraints    hualien_lex_func.sdc         write_sdc of each mode, one session each
                hualien_lex_bist.sdc
                hualien_lex_shift.sdc
 Liberty, SS    hualien_lex_slow.lib         write_timing_model in the slow session
@@ -364,13 +367,13 @@ zero source latency, so the chip's own drivers and clock latency apply where
 the models are used. The bist and shift modes are not in the models, and the
 chip can time them from the netlist, the SPEF and the mode constraints.
 
-The constraints are in ps. They source the helper of the installed
-``signoff`` command, which refers each port delay to the mean clock arrival
-at the block's port registers in the loaded layout, so they can be read only
-where that command is installed. The func and bist constraints hold
-scan_mode and scan_en at 0 when SIGNOFF_MODE is set in the environment, as
-at sign-off, and otherwise cut the paths from those two pins, as the flow
-reads them. The shift constraints set both pins to 1.
+The constraints are in ps. The mode constraints in the repository source
+the helper of the installed ``signoff`` command, which refers each port
+delay to the mean clock arrival at the block's port registers in the loaded
+layout. The views hold them written out flat by write_sdc on the final
+database, with those port delays as numbers, so they read without that
+command. The func and bist views hold scan_mode and scan_en at 0, and the
+shift view holds scan_mode at 1 and times scan_en as a tester input.
 
 The SRAM macros are the kit's fakeram7_256x32 and fakeregfile_128x64. The
 GDS merge accepts them as empty cells, and their timing rests on a typical
