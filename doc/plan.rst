@@ -657,7 +657,8 @@ covers the endpoints whose worst setup or hold slack moves by more than
    * - func, bist
      - set_false_path -hold from rst_core_n and rst_fab_n
      - 4, the first and second stage of u_core_reset and u_fab_reset
-       (9,094 in the flow).
+       (9,094 in the flow). The sign-off record gives it the 6 endpoints
+       of the bound.
      - The synchronizer releases its output two edges after the pin, so
        removal at its first stages does not matter. Same crossing as above.
    * - func, bist
@@ -745,44 +746,47 @@ capture, and the 1.25 ns bound without hold check on the reset pins, which
 are tester inputs at 40% of the period like the other test pins. Sign-off
 of the shift constraints on the same database gave the figures below
 (``signoff run --only sdc,constrained,exceptions,slack,crossings`` with
-``-D results`` at that database).
+``-D results`` at that database). With the constraints of 6de260e the sdc,
+constrained, exceptions and crossings checks pass, and the run records 15
+exceptions over 2,328 endpoints in the three modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - shift mode
      - d457a9b, sign-off of rel-b230881
      - 38356fa
+     - 6de260e
    * - endpoints under path exceptions
      - 18,217
      - 4
+     - 768
    * - setup at SS
      - +107.4 ps, rst_core_n bounded to 1.25 ns
      - +3,649 ps, scan_en at 40%
+     - +853.8 ps, u_snap_ack_sync bounded to 1.25 ns
    * - hold at SS
      - +11.9 ps
-     - -226.4 ps
+     - -226.4 ps, clk_fab to clk_core
+     - -67.9 ps, scan_en
    * - hold at FF
      - -7.1 ps, 5 SRAM macro pins
-     - -151.0 ps
+     - -151.0 ps, clk_fab to clk_core
+     - -48.4 ps, scan_en
 
 scan_en reaches its last enable pin about 2.2 ns after the pin at SS,
 through a chain of 37 buffers, so it settles 3.6 ns inside the shift cycle.
-Both hold misses that this showed are closed. The 29 clk_fab to clk_core D
-pins missed by up to 226 ps at SS when both clocks pulsed in one capture
-cycle. The tester captures one clock at a time, so these crossings are
-bounded to 1.25 ns without clock latency and hold check, as in func (table
-above), and the scan capture check of the final netlist pulses clk_core and
-clk_fab in separate cycles. The scan enable pins of u_regs.err_count[0],
-snap_err_count[0] and the other register-file flops that the scan_en port
-net reached directly missed by up to 68 ps at SS. The flow cuts scan_en,
-so the ECO's shift pass, which reads these constraints, puts delay buffers
-at the scan_en port ahead of the whole tree (six in run rel-4919ff9, from
--34.1 ps at FF to the 20 ps target, setup in shift still above 3.1 ns). The
-sign-off of the vt variant of run rel-4919ff9 meets shift with setup
-+877.0 ps at SS, limited by a capture crossing under its 1.25 ns bound, and
-hold +0.9 ps at FF.
+With both clocks pulsed in one capture cycle (38356fa), the 29 clk_fab to
+clk_core D pins missed hold by up to 226 ps at SS, because clk_fab reaches
+u_regs.snap_req 0.31 ns before clk_core reaches its synchronizer. The test
+protocol therefore pulses the two clocks in separate capture cycles, and
+shift bounds the crossings between them as func does (6de260e). One miss
+is left on this database. The scan enable pins of u_regs.err_count[0] and
+snap_err_count[0] miss hold by up to 68 ps at SS (21 pins, 24 at FF), where
+a short scan_en branch meets a late clk_core leaf. The flow cuts scan_en
+and never repairs it, so the ECO's first pass times scan_en as sign-off
+does and adds delay buffers at its port.
 
 Clocks, resets and crossings
 ----------------------------
