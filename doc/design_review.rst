@@ -252,12 +252,16 @@ of M1 to M5, with the bench of commit c032878.
        scan_in, and so times the capture cycle too. The hold exception on
        clk_fab to clk_core paths into register-file D pins, whose reason
        was scan_en at 1, is removed, and the reset pins become tester
-       inputs instead of a 1.25 ns bound without hold check.
-     - Sign-off timing and crossings of the shift constraints of commit
-       38356fa on the rel-b230881 eco database: scan_en settles 3.649 ns
-       inside the cycle at SS, crossings pass. Hold misses in shift by
-       226 ps on 29 clk_fab to clk_core D pins and by 68 ps on 21 scan
-       enable pins of u_regs, open (plan, section Timing exceptions).
+       inputs instead of a 1.25 ns bound without hold check. With both
+       clocks in one capture cycle those D pins missed hold by 226 ps, so
+       the tester pulses the clocks in separate capture cycles and shift
+       bounds the crossings as func does.
+     - Sign-off of the shift constraints of commit 6de260e on the
+       rel-b230881 eco database: scan_en settles 3.649 ns inside the cycle
+       at SS, and sdc, constrained, exceptions and crossings pass. Hold
+       misses by 68 ps at SS on 21 scan enable pins of u_regs, which the
+       ECO's shift pass repairs on later databases. The scan capture
+       simulation pulses the clocks in separate cycles.
    * - T2
      - 19,777 of 157,684 timed endpoints were excepted by 14 exceptions,
        with no record of what each covers or what supports it. 18,188 of
@@ -269,9 +273,10 @@ of M1 to M5, with the bench of commit c032878.
        exceptions without support are removed, and one is added for the
        removal check at the reset synchronizers, whose outputs scan_mode
        deselects.
-     - scripts/count_exceptions.tcl at commit 6a96345 on the rel-b230881
-       eco database (runs/exceptions): 4 endpoints under path exceptions in
-       shift, against 18,217 before.
+     - scripts/count_exceptions.tcl at commit 4070a3a on the rel-b230881
+       eco database (runs/exceptions). The sign-off run of commit 6de260e
+       records 15 exceptions over 2,328 endpoints, 768 of them in shift
+       against 18,217 before, and its exceptions check passes.
    * - V1
      - A copy of the RTL without the lexer-stopped term of the cut rule
        (M3) passed every bench run, because the oldest record's lane or the
