@@ -259,9 +259,9 @@ of M1 to M5, with the bench of commit c032878.
      - Sign-off of the shift constraints of commit 6de260e on the
        rel-b230881 eco database: scan_en settles 3.649 ns inside the cycle
        at SS, and sdc, constrained, exceptions and crossings pass. Hold
-       misses by 68 ps at SS on 21 scan enable pins of u_regs, which the
-       ECO's shift pass repairs on later databases. The scan capture
-       simulation pulses the clocks in separate cycles.
+       misses by 68 ps at SS on 21 scan enable pins of u_regs, open on
+       this database, and the ECO now has a shift pass for it. The scan
+       capture simulation pulses the clocks in separate cycles.
    * - T2
      - 19,777 of 157,684 timed endpoints were excepted by 14 exceptions,
        with no record of what each covers or what supports it. 18,188 of
