@@ -260,8 +260,11 @@ of M1 to M5, with the bench of commit c032878.
        rel-b230881 eco database: scan_en settles 3.649 ns inside the cycle
        at SS, and sdc, constrained, exceptions and crossings pass. Hold
        misses by 68 ps at SS on 21 scan enable pins of u_regs, open on
-       this database, and the ECO now has a shift pass for it. The scan
-       capture simulation pulses the clocks in separate cycles.
+       this database. In release run rel-4919ff9 the ECO's shift pass put
+       six delay buffers at the scan_en port (-34.1 ps at FF before), and
+       the sign-off of its vt variant meets shift hold (+0.9 ps at FF) and
+       setup (+877.0 ps at SS). The scan capture simulation pulses the
+       clocks in separate cycles.
    * - T2
      - 19,777 of 157,684 timed endpoints were excepted by 14 exceptions,
        with no record of what each covers or what supports it. 18,188 of
