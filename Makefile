@@ -119,7 +119,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
   WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 $(ECO_STAMPS)/eco.sha: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(SDC) flow/constraints/hualien_lex_shift.sdc $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_fix.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
+	$(call stamp,$(RESULTS)/5_route.odb $(SDC) flow/constraints/hualien_lex_shift.sdc $(SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_fix.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN);)
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
 	test -e $(JEMALLOC) || { echo "eco: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }
@@ -154,7 +154,7 @@ VT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(WORK) FLOW_VARIANT=vt NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 $(VT_STAMPS)/vt.sha: $(ECO_STAMPS)/eco.done FORCE
-	$(call stamp,$(ECO_RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/eco_extract.tcl,echo $(ECO_SETUP_MARGIN);)
+	$(call stamp,$(ECO_RESULTS)/5_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_SETUP_MARGIN);)
 
 $(VT_STAMPS)/vt.done: $(VT_STAMPS)/vt.sha
 	mkdir -p $(VT_RESULTS) $(WORK)/reports/asap7/hualien_lex/vt

@@ -123,11 +123,17 @@ set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max 0]]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+source [file join $::env(FLOW_SCRIPTS) clock_leaf.tcl]
+set clock_misses [dict size [clock_leaf_sinks]]
 utl::report "eco: $setup_misses setup endpoints and $hold_misses hold endpoints below 0 ps, $electrical_misses slew\
- and capacitance misses, new route [expr {$reroute ? {already needed} : {not yet needed}}]"
+ and capacitance misses, $clock_misses clock pins over $::clock_leaf_limit ps, new route\
+ [expr {$reroute ? {already needed} : {not yet needed}}]"
 
-if {$setup_misses || $hold_misses || $electrical_misses || $reroute} {
+if {$setup_misses || $hold_misses || $electrical_misses || $clock_misses || $reroute} {
   remove_fillers
+  # clock leaves first, so that the repairs below see the new clock arrivals; the new route below allows a
+  # larger driver
+  clock_leaf_repair 1
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -skip_gate_cloning

@@ -12,9 +12,9 @@ set_propagated_clock [all_clocks]
 # parasitics of the routed database, extracted in a session of their own
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 
-# The repair only swaps cells for another threshold voltage of the same cell. The three flavours share one
-# layout, so every pin and wire stays where it is and the routed database needs no new route, which would move
-# other paths by up to 20 ps again.
+# The repair only swaps cells for another threshold voltage of the same cell: clock leaf drivers for the
+# clock-pin slew, then data cells for setup. The three flavours share one layout, so every pin and wire stays
+# where it is and the routed database needs no new route, which would move other paths by up to 20 ps again.
 proc eco_slack {label} {
   set line "eco_vt $label:"
   foreach corner {slow fast} {
@@ -39,6 +39,19 @@ eco_slack before
 set target $::env(ECO_SETUP_MARGIN)
 set hold_floor [expr {min(1.0, [sta::worst_slack -corner fast -min])}]
 set swaps 0
+
+# clock leaves: a faster threshold voltage for a driver whose slowest sink is over the limit. The leaf's clock
+# then comes earlier, so the swap stands only while hold at the fast corner stays above its floor.
+source [file join $::env(FLOW_SCRIPTS) clock_leaf.tcl]
+set block [ord::get_db_block]
+dict for {name old} [clock_leaf_repair 0] {
+  if {[sta::worst_slack -corner fast -min] < $hold_floor} {
+    set inst [$block findInst $name]
+    utl::warn FLW 963 "eco_vt: $name back to $old, hold at the fast corner below [format %.1f $hold_floor] ps"
+    $inst swapMaster [[ord::get_db] findMaster $old]
+  }
+}
+utl::report "eco_vt: [dict size [clock_leaf_sinks]] clock pins over $::clock_leaf_limit ps at the slow corner"
 
 # setup: the data cells of each path under the target, from its end back to the launching register, one flavour
 # faster while hold at the fast corner stays above its floor
