@@ -12,7 +12,7 @@ proc ::clock_leaf_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     # SRAM macro clock pins are held to their Liberty limits, as sign-off does
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     # slew_max reads in the constraints' unit, ps, at the worst corner
     set slew [get_property $pin slew_max]
     if {$slew > $::clock_leaf_limit} { dict set sinks [get_full_name $pin] $slew }
@@ -23,7 +23,7 @@ proc ::clock_leaf_sinks {} {
 proc ::clock_leaf_worst {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set slew [get_property $pin slew_max]
     if {$slew > $worst} { set worst $slew }
   }
