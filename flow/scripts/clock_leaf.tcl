@@ -47,8 +47,7 @@ proc ::clock_leaf_candidates {master allow_resize} {
   }
   set masters {}
   foreach name $names {
-    set other [[ord::get_db] findMaster $name]
-    if {$other ne "NULL"} { lappend masters $other }
+    if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend masters $name }
   }
   return $masters
 }
@@ -72,7 +71,9 @@ proc ::clock_leaf_repair {allow_resize} {
     set before [clock_leaf_worst $net]
     set after $before
     foreach master [clock_leaf_candidates $old $allow_resize] {
-      $inst swapMaster $master
+      # through the resizer, which the ECO's repairs use next (an odb swap of a larger size crashed its
+      # repair_design)
+      replace_cell $name $master
       set after [clock_leaf_worst $net]
       if {$after <= $::clock_leaf_limit} break
     }

@@ -43,12 +43,10 @@ set swaps 0
 # clock leaves: a faster threshold voltage for a driver whose slowest sink is over the limit. The leaf's clock
 # then comes earlier, so the swap stands only while hold at the fast corner stays above its floor.
 source [file join $::env(FLOW_SCRIPTS) clock_leaf.tcl]
-set block [ord::get_db_block]
 dict for {name old} [clock_leaf_repair 0] {
   if {[sta::worst_slack -corner fast -min] < $hold_floor} {
-    set inst [$block findInst $name]
     utl::warn FLW 963 "eco_vt: $name back to $old, hold at the fast corner below [format %.1f $hold_floor] ps"
-    $inst swapMaster [[ord::get_db] findMaster $old]
+    replace_cell $name $old
   }
 }
 utl::report "eco_vt: [dict size [clock_leaf_sinks]] clock pins over $::clock_leaf_limit ps at the slow corner"
