@@ -131,6 +131,12 @@ utl::report "eco: $setup_misses setup endpoints and $hold_misses hold endpoints 
 
 if {$setup_misses || $hold_misses || $electrical_misses || $clock_misses || $reroute} {
   remove_fillers
+  # An incremental route of the touched nets stopped on pins of untouched nets without an access point
+  # (DRT-1231), so every signal net is routed again from new guides, as in the flow's own route stage. The wires
+  # go before any edit: a driver that took a larger size under its old wire crashed the repairs below.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   # clock leaves first, so that the repairs below see the new clock arrivals; the new route below allows a
   # larger driver
   clock_leaf_repair 1
@@ -151,11 +157,6 @@ if {$setup_misses || $hold_misses || $electrical_misses || $clock_misses || $rer
   foreach inst $locked { $inst setPlacementStatus PLACED }
   eco_slack repaired
 
-  # An incremental route of the touched nets stopped on pins of untouched nets without an access point
-  # (DRT-1231), so every signal net is routed again from new guides, as in the flow's own route stage.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
   source $::env(PLATFORM_DIR)/fastroute.tcl
   source $::env(FLOW_SCRIPTS)/grt_pre.tcl
   set access_args {}
