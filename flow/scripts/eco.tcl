@@ -94,6 +94,22 @@ if {$pass eq "shift"} {
         -buffer_name eco_scan_en_$count -net_name eco_scan_en_${count}_net
     }
   }
+
+  # clock leaves, in this session too: the functional pass's repairs crashed in a session where a clock driver
+  # had just taken a larger size, and read the new size without trouble from a database written after it. The
+  # wires of the resized drivers' nets go with them, since the functional pass routes everything again.
+  source [file join $::env(FLOW_SCRIPTS) clock_leaf.tcl]
+  if {[dict size [clock_leaf_sinks]]} {
+    if {!$count} { remove_fillers }
+    dict for {name old} [clock_leaf_repair 1] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      incr count
+    }
+  }
+
   if {$count} {
     set locked [lock_unchanged $before]
     detailed_placement
@@ -124,6 +140,7 @@ set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10
   -slack_max 0]]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 source [file join $::env(FLOW_SCRIPTS) clock_leaf.tcl]
+# clock leaves are repaired in the first pass, whose new sizes count as cells changed
 set clock_misses [dict size [clock_leaf_sinks]]
 utl::report "eco: $setup_misses setup endpoints and $hold_misses hold endpoints below 0 ps, $electrical_misses slew\
  and capacitance misses, $clock_misses clock pins over $::clock_leaf_limit ps, new route\
@@ -133,13 +150,10 @@ if {$setup_misses || $hold_misses || $electrical_misses || $clock_misses || $rer
   remove_fillers
   # An incremental route of the touched nets stopped on pins of untouched nets without an access point
   # (DRT-1231), so every signal net is routed again from new guides, as in the flow's own route stage. The wires
-  # go before any edit: a driver that took a larger size under its old wire crashed the repairs below.
+  # go before any edit: a clock driver that took a larger size under its old wire crashed repair_timing.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  # clock leaves first, so that the repairs below see the new clock arrivals; the new route below allows a
-  # larger driver
-  clock_leaf_repair 1
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -skip_gate_cloning
