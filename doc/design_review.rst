@@ -8,7 +8,7 @@ M1 to M5 are counterexamples that the Murphi models of the reorder protocol
 found in the cut rule (Reorder protocol models, section Findings). C1 and C2
 come from the review of a larger token store after the RTL freeze, and T1,
 T2, V1 and the rows after them from a review of the released layout, its
-constraints and its bench. Each
+constraints and its bench, and K1 from the sign-off of that layout. Each
 finding was shown with a failing case, and the plan was changed for every
 one.
 
@@ -324,6 +324,23 @@ of M1 to M5, with the bench of commit c032878.
        back without moving a wire.
      - Sign-off of run rel-4919ff9, vt variant: setup +15.9 ps at SS in
        func and bist, hold met in every mode (+0.9 ps at FF).
+   * - K1
+     - Clock slew at TT reached 64.9 ps against 60 ps on two reorder bank 2
+       BIST collar flops in release run rel-4919ff9. Their leaf, a BUFx12
+       of the low threshold voltage, also carried the two clock pins of
+       reorder bank 0 (50 fF of its 58 fF), which the flow hangs on the
+       nearest leaf once the tree is built, and the flow, timing SS and FF
+       only, had no check of clock slew.
+     - medium
+     - The ECO's first pass gives every leaf whose slowest flop clock pin is
+       over 70 ps at SS a faster threshold voltage of the same size or a
+       larger buffer (BUFx16f, BUFx24) before the new route, and the vt
+       stage swaps the threshold voltage of such a leaf only while hold at
+       FF keeps its floor (plan, section Clock leaf drive). The threshold
+       voltage alone left 60.71 ps (trial vtleaf-4919ff9).
+     - Sign-off of run rel-c4e319a, vt variant: clock slew 54.2 ps at TT
+       at the same collar flop, 0 of 25,473 flop clock pins over 60 ps;
+       setup +14.3 ps at SS and hold +1.1 ps at FF.
 
 The message model checks the corrected rule with no error in 6,754,737
 states. The cycle model is bounded to 12 cycles from reset and reaches no

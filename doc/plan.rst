@@ -355,6 +355,34 @@ after the tree, 21 ps in the ECO), which costs a few hundred delay buffers
 and no setup, since these inputs have at least 30 ps of setup slack left
 when a buffer goes in.
 
+Clock leaf drive
+~~~~~~~~~~~~~~~~
+
+The same hanging of the macro clock pins loads the leaves. Each macro adds
+two clock pins of 25 fF to the leaf nearest to it, which the tree builder
+sized for its flops alone. In run rel-4919ff9 the leaf clkbuf_leaf_428, a
+BUFx12 of the low threshold voltage, drove 58 fF, 50 fF of them the clock
+pins of reorder bank 0. Its output slew was 78 ps at SS, and the two bank 2
+collar flops at the far end of its wire saw 86.1 ps at SS and 64.9 ps at
+TT, against the 60 ps at TT that the sign-off allows at every flop clock
+pin. The flow times SS and FF only, and on these leaves the SS slew ran
+1.27 to 1.33 times the TT one, so a leaf whose slowest flop clock pin is
+over 70 ps at SS (at most 55 ps at TT) gets a stronger driver
+(flow/scripts/clock_leaf.tcl). The ECO, which routes the block again,
+first tries a faster threshold voltage of the same size and then BUFx16f
+and BUFx24 in the fastest one. It does so in its first pass, which writes
+its own database, so that the timing repair of the second pass sees the new
+clock arrivals (the repairs crashed when they ran in the session of the
+resize). The vt stage, which keeps every wire, swaps the
+threshold voltage only, and keeps a swap only while hold at FF stays at its
+floor. On the base route of run rel-4919ff9, 45 flop clock pins on four
+leaves were over 70 ps at SS. A faster threshold voltage alone took the
+worst leaf from 86.1 to 77.2 ps at SS and 60.71 ps at TT, still over the
+limit (trial vtleaf-4919ff9 on the eco database of rel-4919ff9, sign-off
+clocks check). In run rel-c4e319a the ECO gave three of the leaves a BUFx16f and one a
+BUFx12 of the super-low threshold voltage, which took their slowest flop
+clock pins to 65.5, 56.6, 58.5 and 69.3 ps at SS before the new route.
+
 Timing of the trial
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1,10 +1,10 @@
 Runs
 ====
 
-signoff.csv holds the main figures of the run pass1-0cfbe98, written by
+signoff.csv holds the main figures of the sign-off of the release run
+rel-c4e319a (vt variant), written by
 `signoff run signoff/hualien_lex.toml --record`; the sign-off's record check
-compares later runs with it, and the release run rel-b230881 lies within its
-2% on all 23 figures.
+compares later runs with it.
 
 Each row is one run of the flow or of a check that decided something. Its
 record, beside this file, gives the tool lines, the cause and the fix. Slack
@@ -106,3 +106,21 @@ the design area of the flow's report, cells and the 20 macros.
      - 0
      - 0 router violations; 0 DRC markers judged
      - 28,042
+   * - vtleaf-4919ff9
+     - commit c02ff05 (frozen), eco database of rel-4919ff9, vt stage with a clock leaf step (before commit 57b943d)
+     - clock leaf drivers one threshold voltage faster, GDS, sign-off clocks check only
+     - +27.0 (flow, internal paths)
+     - 0
+     - +0.9 (flow, extracted)
+     - 0
+     - not judged
+     - 28,042
+   * - rel-c4e319a
+     - commit c02ff05 (frozen), base stages of rel-4919ff9, ECO and vt stage of commit c4e319a
+     - clock leaf drive and scan_en repair, repair on extracted wires, new route, GDS, the whole sign-off and the own checks
+     - +14.3 (sign-off, extracted)
+     - 0
+     - +1.1 (sign-off, extracted)
+     - 0
+     - 0 router violations; 0 DRC markers judged
+     - 28,037

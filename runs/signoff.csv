@@ -7,17 +7,17 @@ hualien_lex,bench_bytes_per_cycle,16
 hualien_lex,bench_idle_latency_cycles,24
 hualien_lex,bench_unpadded_beats_per_cycle,1
 hualien_lex,bench_unpadded_bytes_per_cycle,15.095
-hualien_lex,cell_area_um2,21300.7
+hualien_lex,cell_area_um2,21295.9
 hualien_lex,core_area_um2,48118.4
 hualien_lex,die_area_um2,50181.1
 hualien_lex,die_aspect,2
 hualien_lex,excepted_endpoints,2328
 hualien_lex,exceptions,15
-hualien_lex,hold_slack_ns,0.000887
+hualien_lex,hold_slack_ns,0.001062
 hualien_lex,max_delays_ns,1.25
 hualien_lex,period_ns,1.25
-hualien_lex,power_mw,177.717
-hualien_lex,setup_slack_ns,0.015902
+hualien_lex,power_mw,177.725
+hualien_lex,setup_slack_ns,0.014311
 hualien_lex,synth_cells,142125
 hualien_lex,timed_endpoints,183422
-hualien_lex,wire_length_um,934676
+hualien_lex,wire_length_um,934335
