@@ -9,8 +9,10 @@ The chip places eight copies. The ports, registers and the rules that the
 DMA and the tape writer must keep are those of the Hualien-LEX interface
 document, and this note adds what chip integration needs beyond them.
 
-Figures measured on the layout come from the release run rel-c4e319a (its
+Figures measured on the layout come from the release run rel-fdf8337 (its
 vt variant, which is the hand-off database) unless another run is named.
+That run rebuilt the block from an empty build folder and gave the same
+databases, byte for byte, as the earlier run rel-c4e319a.
 
 Outline and pins
 ----------------
@@ -88,9 +90,9 @@ position. The script otherwise stops with the misplaced pins named. A
 database other than the default is named by CHECK_ODB, a path or a file name
 under the variant's results folder.
 
-In run rel-c4e319a the east pins run from 3.996 um (m_axis_tdata[255]) to
+In run rel-fdf8337 the east pins run from 3.996 um (m_axis_tdata[255]) to
 154.380 um (m_axis_tvalid) above the south-east die corner, all on M4. The
-list of that run is runs/rel-c4e319a/east_pin_order.txt.
+list of that run is runs/rel-fdf8337/east_pin_order.txt.
 
 Power
 -----
@@ -121,7 +123,7 @@ power of the workload run (177.7 mW, 142.3 mW of it the macros). The chip
 grid from the supply bumps to the block's M9 straps may use the rest.
 
 =====  ===============================  =====================================
-rail   block's own drop (rel-c4e319a)   left for the chip grid
+rail   block's own drop (rel-fdf8337)   left for the chip grid
 =====  ===============================  =====================================
 VDD    1.18% (8.26 mV, estimate)        1.82% (12.7 mV)
 VSS    1.05% (7.38 mV, estimate)        1.95% (13.6 mV)
@@ -162,7 +164,7 @@ is 10 ps on both. In shift mode the tester drives both clock pins from one
 
 The table gives the insertion delay from each clock pin to the register
 clock pins inside the block (25,008 on clk_core, 465 on clk_fab, the macros
-aside), from the sign-off timing of run rel-c4e319a in func mode (the
+aside), from the sign-off timing of run rel-fdf8337 in func mode (the
 clock arrival of every register clock pin that it lists), in ps. Skew is
 the spread between the earliest and the latest register.
 
@@ -247,7 +249,7 @@ on the workload that the interface document states (section Throughput and
 latency): records of 96 to 160 bytes, each averaging at least 6 bytes per
 token and padded with spaces to whole beats, with lengths and contents mixed
 so that token runs do not line up across lanes. The sign-off bench of run
-rel-c4e319a measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
+rel-fdf8337 measured 16.000 bytes per cycle there, and 15.095 bytes per cycle
 on the same records unpadded, at one beat per cycle.
 
 Traffic in which every lane meets a run of tokens in the same cycles falls
@@ -264,7 +266,7 @@ at 9.729 bytes per cycle. These figures come from the burst runs of commit
 
 With all lanes idle and the record oldest, the last token of a 16-byte
 record leaves the east port 24 clk_core cycles after its beat is accepted,
-against a bound of 26 (the sign-off bench of run rel-c4e319a). It leaves one
+against a bound of 26 (the sign-off bench of run rel-fdf8337). It leaves one
 cycle later when the last byte gives two tokens (the Hualien-LEX design
 plan, section Pipeline and latency).
 
@@ -293,7 +295,7 @@ not depend on SRAM contents. A scan test runs as follows:
    next pattern shifts in.
 
 scan_en is also the test enable of the clock gates. The shift simulation of
-the final netlist of run rel-c4e319a gave these chains. Every ASAP7 scan
+the final netlist of run rel-fdf8337 gave these chains. Every ASAP7 scan
 flop drives its successor from QN, so a chain of odd length delivers its
 data inverted.
 
@@ -311,7 +313,7 @@ BIST
 
 A BIST run tests all 20 macros at once with March C- at the clk_core rate
 and ends within 11,999 clk_core cycles. The sign-off bench of run
-rel-c4e319a measured 5,161 cycles, on the RTL and on the final netlist. A run proceeds as follows:
+rel-fdf8337 measured 5,161 cycles, on the RTL and on the final netlist. A run proceeds as follows:
 
 1. Hold scan_mode and scan_en low and keep the west stream idle
    (s_axis_tvalid low) with every tape sent.
@@ -386,10 +388,12 @@ Status
 ------
 
 The block is signed off. The release-bar sign-off (``signoff run
---release``) of the vt variant of run rel-c4e319a ended SIGNOFF PASS with
+--release``) of the vt variant of run rel-fdf8337 ended SIGNOFF PASS with
 29 checks passing, among them slack in every mode at SS, TT and FF, clocks
 (clock slew 54.2 ps against 60 ps at TT), electrical, crossings,
-constraints, routing, DRC, LVS, IR drop, power and goals.
+constraints, routing, DRC, LVS, IR drop, power and goals. That run was
+``make signoff`` as one command from a clean checkout and an empty build
+folder, whose own sign-off and own checks passed as well.
 
 The items that stay open are listed in the sign-off's pending file and in
 the README:
@@ -410,16 +414,11 @@ the README:
        sign-off counts the BIST collar mutant that a proof shows equivalent
        at the ports
      - bench-assert
-   * - rebuild as one command
-     - ``make signoff`` from an empty build folder has not been run on the
-       release commit; the release run's stages up to the route come from
-       run rel-4919ff9 with the same inputs
-     - rel-c4e319a
 
 Some parts of the hand-off are not judged by the sign-off command. The
 Liberty models and the LEF are not compared with the layout. No ATPG pattern
 set or fault coverage is delivered; the chains are checked by the shift
 simulation and by one capture per clock with unknown SRAM data. The IR drop
 and the SRAM timing rest on assumed macro power and a typical-only SRAM
-view. The views were built from the vt database of run rel-c4e319a with the
-scripts of commit c4e319a, one corner and one mode a session.
+view. The views were built by ``make views`` in the clean checkout of
+run rel-fdf8337, from its vt database, one corner and one mode a session.

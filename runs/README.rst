@@ -2,7 +2,7 @@ Runs
 ====
 
 signoff.csv holds the main figures of the sign-off of the release run
-rel-c4e319a (vt variant), written by
+rel-fdf8337 (vt variant; the same as those of rel-c4e319a), written by
 `signoff run signoff/hualien_lex.toml --record`; the sign-off's record check
 compares later runs with it.
 
@@ -118,6 +118,16 @@ the design area of the flow's report, cells and the 20 macros.
    * - rel-c4e319a
      - commit c02ff05 (frozen), base stages of rel-4919ff9, ECO and vt stage of commit c4e319a
      - clock leaf drive and scan_en repair, repair on extracted wires, new route, GDS, the whole sign-off and the own checks
+     - +14.3 (sign-off, extracted)
+     - 0
+     - +1.1 (sign-off, extracted)
+     - 0
+     - 0 router violations; 0 DRC markers judged
+     - 28,037
+   * - rel-fdf8337
+     - commit c02ff05 (frozen), flow of commit c4e319a, in a clean clone of commit fdf8337
+     - ``make signoff`` from an empty build folder: every stage, the whole sign-off and the own checks, beside it
+       the release bars and ``make views`` (the release run; databases equal to rel-c4e319a)
      - +14.3 (sign-off, extracted)
      - 0
      - +1.1 (sign-off, extracted)

@@ -7,54 +7,53 @@ four 64-bit tokens to a beat. Every lane keeps its nesting stack in a 256x32 SRA
 form the reorder buffer. An AHB-Lite slave on the 400 MHz fabric clock holds configuration, counters and BIST
 results. All 20 macros have a March C- BIST collar, and the flops form 16 scan chains.
 
-![Routed block, run rel-c4e319a: stack macros in pairs along the north and south edges, reorder banks at the east end](runs/rel-c4e319a/layout.png)
+![Routed block, run rel-fdf8337: stack macros in pairs along the north and south edges, reorder banks at the east end](runs/rel-fdf8337/layout.png)
 
 ## Targets and results
 
-Release 1.0 is the commit whose message begins "Release 1.0, run rel-c4e319a"; it replaces the earlier release
-commit 5d9a7b2, whose run ended open on the clock slew. The RTL is frozen at commit c02ff05. Layout and sign-off
-figures come from the release run rel-c4e319a (`runs/rel-c4e319a/record.rst`): synthesis to detailed route are
-those of run rel-4919ff9, which ran from an empty build folder at commit 4919ff9 and whose stage inputs no later
-commit changes; `make signoff NUM_CORES=12` at commit c4e319a reran the ECO and the threshold-voltage stage from
-them and ran the own checks, and the whole `signoff run` in every mode at the slow, typical and fast corners ran
-on the vt variant, the hand-off database, by hand with `--record` and, beside it, with `--release`. Run names
-refer to `runs/`.
+Release 1.0 is the commit whose message begins "Release 1.0, run rel-fdf8337"; it replaces the earlier release
+commits 5d9a7b2, whose run ended open on the clock slew, and fdf8337, whose release run rel-c4e319a came from two
+makes and a sign-off by hand. The RTL is frozen at commit c02ff05. Layout and sign-off figures come from the release
+run rel-fdf8337 (`runs/rel-fdf8337/record.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean
+clone of commit fdf8337 with an empty build folder ran every flow stage, the whole `signoff run` in every mode at
+the slow, typical and fast corners on the vt variant (the hand-off database) and the own checks, and
+`signoff run --release` ran beside it on the same database. Every database of that run that was compared equals
+the one of run rel-c4e319a byte for byte, so the figures are the same as that run's. Run names refer to `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, func and bist | 1.25 ns, slack >= 0 | +14.3 ps (east port budget m_axis_tready); +23.9 ps inside the block in the flow's timing | rel-c4e319a vt, signoff slack |
-| hold, every mode and corner | slack >= 0 | +1.1 ps at FF, +7.1 ps at TT, +12.3 ps at SS; every SRAM macro input met | rel-c4e319a vt, signoff slack |
-| shift mode setup | 10 ns, scan_en and test pins at 40% of the period | +877.4 ps at SS (a capture crossing bounded to 1.25 ns) | rel-c4e319a vt, signoff slack |
-| slew, capacitance, fanout | 0.32 ns data slew | met at every pin | rel-c4e319a vt, signoff electrical |
-| clock slew | 60 ps at TT | 54.2 ps at the worst of 25,473 flop clock pins (reorder bank 2 BIST collar, whose leaf the ECO gave a BUFx16f) | rel-c4e319a vt, signoff clocks |
-| static IR drop | within 3% per rail | VDD 1.18% (8.26 mV), VSS 1.05% (7.38 mV), estimates on assumed macro power | rel-c4e319a vt, signoff ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS clean | rel-c4e319a vt, signoff routing, drc, lvs |
+| clk_core setup at SS, func and bist | 1.25 ns, slack >= 0 | +14.3 ps (east port budget m_axis_tready); +23.9 ps inside the block in the flow's timing | rel-fdf8337 vt, signoff slack |
+| hold, every mode and corner | slack >= 0 | +1.1 ps at FF, +7.1 ps at TT, +12.3 ps at SS; every SRAM macro input met | rel-fdf8337 vt, signoff slack |
+| shift mode setup | 10 ns, scan_en and test pins at 40% of the period | +877.4 ps at SS (a capture crossing bounded to 1.25 ns) | rel-fdf8337 vt, signoff slack |
+| slew, capacitance, fanout | 0.32 ns data slew | met at every pin | rel-fdf8337 vt, signoff electrical |
+| clock slew | 60 ps at TT | 54.2 ps at the worst of 25,473 flop clock pins (reorder bank 2 BIST collar, whose leaf the ECO gave a BUFx16f) | rel-fdf8337 vt, signoff clocks |
+| static IR drop | within 3% per rail | VDD 1.18% (8.26 mV), VSS 1.05% (7.38 mV), estimates on assumed macro power | rel-fdf8337 vt, signoff ir |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS clean | rel-fdf8337 vt, signoff routing, drc, lvs |
 | throughput, records padded to whole beats | 16 bytes per cycle sustained on the workload, each record at least 6 bytes per token | 16.000 on the workload; 11.711 to 15.634 with token runs in step on every lane, and 9.729 with records cut on dense rounds in step (listed misses, outside the rating) | signoff bench, test=workload; burst runs of commit 96027f7 |
 | idle latency, 16-byte record | at most 26 cycles | 24 (25 when the last byte gives two tokens) | signoff bench, test=latency |
 | BIST, all 20 macros | under 12,000 cycles | 5,161, also in the final netlist | signoff bench and gatesim, test=bist |
-| SLVT share | at most 28% of cells | 9.7% (13,900 of 144,027 cells) | rel-c4e319a vt, check_vt |
-| scan | 16 chains within 5%; capture independent of SRAM contents | 16 chains of 1,591 to 1,592 flops shift 1,656 cycles; capture with every SRAM read unknown leaves no flop unknown | rel-c4e319a vt, scan_shift and scan_capture |
-| outline | die twice as wide as tall, 52% starting utilization, at most 50,200 um2 | die 316.800 x 158.400 um (50,181 um2, aspect 2.000), core 312.660 x 153.900 um, 51.9% of synthesized area | rel-c4e319a, signoff goals |
-| size | planned 130,000 cells, bar 1.5 times that | 142,125 cells after synthesis, 128,179 logic cells | rel-c4e319a, signoff size |
-| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 96.7% and 95.0% | rel-c4e319a, signoff coverage and mutants |
+| SLVT share | at most 28% of cells | 9.7% (13,900 of 144,027 cells) | rel-fdf8337 vt, check_vt |
+| scan | 16 chains within 5%; capture independent of SRAM contents | 16 chains of 1,591 to 1,592 flops shift 1,656 cycles; capture with every SRAM read unknown leaves no flop unknown | rel-fdf8337 vt, scan_shift and scan_capture |
+| outline | die twice as wide as tall, 52% starting utilization, at most 50,200 um2 | die 316.800 x 158.400 um (50,181 um2, aspect 2.000), core 312.660 x 153.900 um, 51.9% of synthesized area | rel-fdf8337, signoff goals |
+| size | planned 130,000 cells, bar 1.5 times that | 142,125 cells after synthesis, 128,179 logic cells | rel-fdf8337, signoff size |
+| bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines, 97.6% branches; 96.7% and 95.0% | rel-fdf8337, signoff coverage and mutants |
 
-Sign-off verdicts on the vt variant of rel-c4e319a:
+Sign-off verdicts on the vt variant of rel-fdf8337:
 
-- `signoff run --release` (release bars), with the clock slew row removed from `signoff/pending`:
-  `SIGNOFF PASS hualien_lex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (77 minutes at -j 7; the record check compared its figures with `runs/signoff.csv` and passed)
-- `signoff run ... --record`, the sign-off step of `make signoff` run by hand on the same database (the make's own
-  try with `--record --release` ended `SIGNOFF ERROR: CI and releases compare figures with the record; write it in
-  a run of your own`): `SIGNOFF FAIL hualien_lex (not signed off): 27 passed; failed: clocks; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record`. Every clock item passed (clock slew 54.2 ps, 0 of 25,473 pins
-  over); the check failed only on its stale pending row ("nothing fails under the pending row hualien_lex:clocks:
-  remove the row"), which was then removed. That run wrote `runs/signoff.csv`.
+- `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from the empty build folder: exit status 0 after 5 hours 40
+  minutes; its sign-off step ended `SIGNOFF PASS hualien_lex: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record` (a recording run does not compare the record; it wrote `runs/signoff.csv`,
+  unchanged from rel-c4e319a), and every own check passed
+- `signoff run --release` (release bars), beside it on the same database:
+  `SIGNOFF PASS hualien_lex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (70 minutes at
+  -j 7; the record check compared its figures with `runs/signoff.csv` and passed)
 
 Other figures of the vt variant: power on the workload 177.7 mW (142.3 mW of it the macros, from their Liberty models and the assumed 4 and 6 mW), clock latency 359 ps and skew 82 ps at SS,
 934,335 um of wire and 1,594,333 vias, standard cell area 21,296 um2 beside 6,742 um2 of macros, 144,293 placed cells with fillers and taps.
 
 ## Status
 
-The block is **signed off**: `signoff run --release` on the vt variant of the release run rel-c4e319a ends `SIGNOFF PASS`. The RTL passes every bench run, coverage and mutants and is frozen. In that run every sign-off
+The block is **signed off**: `signoff run --release` on the vt variant of the release run rel-fdf8337 ends `SIGNOFF PASS`. The RTL passes every bench run, coverage and mutants and is frozen. In that run every sign-off
 check passes: slack (setup and hold in every mode at SS, TT and FF), clocks (clock slew 54.2 ps against
 60 ps at TT), electrical, crossings, constraints, routing, DRC, LVS, IR drop, power and goals; the own checks pass
 on the same database.
@@ -71,21 +70,17 @@ Closed:
 - every timing exception listed with the endpoints that it covers and its support (plan, section Timing
   exceptions); the cut timing check and the BIST collar proof (review row V1); CI counts what ran
 - own checks on the release run's vt variant (floorplan, SLVT share, scan shift, scan capture, reset
-  simulation, east pin order) pass; hand-off views built from it (`make views` scripts, one session a corner
-  and a mode)
+  simulation, east pin order) pass
+- rebuild as one command: `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone with an empty
+  build folder (run rel-fdf8337) gave databases equal byte for byte to those of rel-c4e319a, and `make views`
+  in that checkout built every hand-off view (6.4 minutes)
 
 Open (see `signoff/pending` and `runs/`):
-- `make signoff` as one command from an empty build folder has not been run on the final commit. The release
-  run's synthesis to route come from rel-4919ff9 (same inputs, compared by the stage stamps), and its sign-off
-  ran by hand after the make's own call was refused; a full rebuild takes about six hours at 12 threads
-  (below)
 - throughput with token runs in step on every lane: 11.711 to 15.634 bytes per cycle, and 9.729 with records
   cut on dense rounds, outside the rating (the burst runs of `signoff/bursts.toml`, review rows C1 and C2)
 - one mutant survivor (the cut_recent reload), since the interface gives no cycle at which a cut record's lane
   is free again, and the BIST collar mutant, which a proof shows equivalent at the ports but the sign-off still
   counts (`runs/mutants.rst`)
-- the hand-off views of the release run were written by the views scripts run directly on its vt database;
-  `make views` from a clean checkout has not been run
 
 Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
 netlist), `scripts/scan_capture.py` (one capture per clock with every SRAM read unknown, in Icarus),
@@ -108,9 +103,10 @@ placed database. It prints the count of the steps that ran and stops at the firs
 
 The command that rebuilds everything from a clean checkout, to GDS, sign-off and the own checks:
 
-    make signoff NUM_CORES=12
+    make signoff NUM_CORES=12 SIGNOFF_ARGS=--record
 
-`SIGNOFF_ARGS=--record` makes its sign-off write `runs/signoff.csv`. The release bars are a run of their own on
+`SIGNOFF_ARGS=--record` makes its sign-off write `runs/signoff.csv`; without it the sign-off compares its figures
+with that file. The release bars are a run of their own on
 the same database (the command refuses `--record` with `--release`):
 
     signoff run signoff/hualien_lex.toml -D results=build/flow/results/asap7/hualien_lex/vt --release --out build/signoff-release
@@ -142,11 +138,13 @@ Verilator, Icarus Verilog, python3, Debian's libjemalloc2 for the route and ECO 
 rumur.
 
 The detailed router peaks at about 45 to 48 GB. On a 48 GB machine the route stages need swap (a 40 GB swap
-file served here); jemalloc returns the memory between batches, which glibc's allocator did not. At 12 threads:
-synthesis to global route 48 minutes, the detailed route 93 minutes (peak 44.7 GB) in run rel-4919ff9; in run
-rel-c4e319a the ECO to GDS 2 hours 22 minutes with its new route of 96 minutes (peak 47.8 GB as the router reports
-it), the vt stage 14 minutes, the whole sign-off 67 minutes at -j 12 and the own checks 15 minutes. A rebuild
-from an empty build folder therefore takes about six hours.
+file served here); jemalloc returns the memory between batches, which glibc's allocator did not. Times and peaks of
+the release run rel-fdf8337 at 12 threads on 15 cores, from an empty build folder: synthesis to global route 45
+minutes, the detailed route 89 minutes (45,531,024 KB peak resident size), the ECO to GDS 108 minutes with its new
+route of 86 minutes (router peak 46,395 MB), the vt stage 13 minutes, the whole sign-off 67 minutes at -j 12 and the
+own checks 18 minutes: 5 hours 40 minutes for `make signoff`. The release bars beside it took 70 minutes at -j 7,
+and `make views` 6.4 minutes. At a fixed thread count the flow repeats exactly: rel-fdf8337 gave the same
+databases, byte for byte, as the earlier run rel-c4e319a.
 
 ## Documents
 
