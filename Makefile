@@ -199,17 +199,21 @@ views: $(LENGTH_STAMPS)/eco.done
 OWN_CHECKS ?= check-final scan-shift-final scan-capture-final reset-xcheck
 SIGNOFF_ARGS ?=
 
-# Release 1.0's vt database and the ECO of release 1.1 on it are signed off side by side, once the vt database
-# is built: the ECO's stages run at their own thread count beside release 1.0's sign-off, and the ECO's sign-off
-# follows. Each side writes its own log and runs every check even after a failure.
+# Once release 1.0's vt database is built, the ECO of release 1.1 runs on it alone (its route takes 12 threads),
+# and then the two are signed off side by side (7 and 8 jobs). Each side writes its own log and runs every
+# check even after a failure; a failed ECO still leaves release 1.0's sign-off to run.
 BASE_SIGNOFF_CORES ?= 7
 
-signoff: $(VT_STAMPS)/vt.done $(LENGTH_STAMPS)/synth.done
-	rm -f $(WORK)/signoff-base.failed $(WORK)/signoff-length.failed
+signoff: $(VT_STAMPS)/vt.done
+	rm -f $(WORK)/signoff-base.failed $(WORK)/signoff-length.failed $(WORK)/signoff-base.log $(WORK)/signoff-length.log
+	$(MAKE) --no-print-directory eco-length > $(WORK)/eco-length.log 2>&1 || touch $(WORK)/signoff-length.failed
 	{ $(MAKE) --no-print-directory signoff-base > $(WORK)/signoff-base.log 2>&1 || touch $(WORK)/signoff-base.failed; } & \
-	{ $(MAKE) --no-print-directory signoff-length > $(WORK)/signoff-length.log 2>&1 || touch $(WORK)/signoff-length.failed; } & \
+	{ test ! -e $(WORK)/signoff-length.failed && $(MAKE) --no-print-directory signoff-length > $(WORK)/signoff-length.log 2>&1 \
+	  || touch $(WORK)/signoff-length.failed; } & \
 	wait
 	grep -h -E '^SIGNOFF|: (pass|FAIL)|^BENCH|^ci:|failed' $(WORK)/signoff-base.log $(WORK)/signoff-length.log || true
+	if test -e $(WORK)/signoff-length.failed && test ! -e $(WORK)/signoff-length.log; then \
+	  echo "signoff: the ECO stopped before its sign-off"; tail -20 $(WORK)/eco-length.log; fi
 	test ! -e $(WORK)/signoff-base.failed && test ! -e $(WORK)/signoff-length.failed
 
 signoff-base: $(VT_STAMPS)/vt.done

@@ -87,16 +87,23 @@ $(LENGTH_STAMPS)/repair.done: $(LENGTH_STAMPS)/repair.sha
 
 eco-length-repair: $(LENGTH_STAMPS)/repair.done
 
-# a route that stops on released pins without an access point (DRT-1231) runs once more with the nets of those
-# pins routed again as well
-ECO_LENGTH_REROUTE_ALL ?= 0
-LENGTH_ROUTE = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=route \
-  ECO_REROUTE_ALL=$(ECO_LENGTH_REROUTE_ALL) \
+# The detailed route takes every signal net from the new global guides, as release 1.0's own ECO did. Six routes
+# of the touched nets alone (with the released wires of all other nets kept) stopped on DRT-1231, a released pin
+# without an access point, at a pin of a kept net: five scan enable pins and, once those nets were routed again
+# too, a flop's D pin, each only in a later iteration (runs eco-length-1 to eco-length-4). With
+# ECO_LENGTH_REROUTE_ALL=0 only the touched nets, the scan enable nets and the nets of the pins named by a
+# stopped run lose their wires. A route that stops on DRT-1231 runs once more with the nets of those pins
+# routed again as well.
+ECO_LENGTH_REROUTE_ALL ?= 1
+# the route runs alone, at the release 1.0 flow's thread count; the result depends on it
+LENGTH_ROUTE_CORES ?= 12
+LENGTH_ROUTE = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CORES) run \
+  RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=route ECO_REROUTE_ALL=$(ECO_LENGTH_REROUTE_ALL) \
   ECO_INPUT=$(LENGTH_RESULTS)/5_8_eco_length_repair.odb ECO_OUTPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
   ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json ECO_SPEF=$(LENGTH_RESULTS)/released.spef
 
 $(LENGTH_STAMPS)/route.sha: $(LENGTH_STAMPS)/repair.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_8_eco_length_repair.odb flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_REROUTE_ALL);)
+	$(call stamp,$(LENGTH_RESULTS)/5_8_eco_length_repair.odb flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_REROUTE_ALL) $(LENGTH_ROUTE_CORES);)
 
 $(LENGTH_STAMPS)/route.done: $(LENGTH_STAMPS)/route.sha
 	test -e $(JEMALLOC) || { echo "eco-length: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }

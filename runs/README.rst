@@ -167,6 +167,16 @@ the design area of the flow's report, cells and the 20 macros.
      - 0 (global route of the placed patch)
      - not routed
      - not measured
+   * - eco-length-4
+     - as eco-length-3
+     - placement and repair of eco-length-3 kept; the route stopped on DRT-1231 at a released flop's D pin on a
+       kept net in its third iteration (13,449 violations after the second); its retry was stopped by hand
+     - +20.5 (flow, estimates on new nets)
+     - 0
+     - +6.0 (flow, estimates on new nets)
+     - 0 (global route of the touched nets)
+     - not routed
+     - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
 long-token test on the RTL of both releases) and eco-size (the patched synthesis against the released one).

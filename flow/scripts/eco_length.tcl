@@ -211,8 +211,8 @@ dict for {name flag} $added {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] 1 }
   }
 }
-# ECO_REROUTE_ALL routes every signal net again from the new guides, as release 1.0's own ECO did, for a case
-# where the touched nets alone will not route
+# ECO_REROUTE_ALL (the make default) routes every signal net again from the new guides, as release 1.0's own
+# ECO did: with released wires kept, every route stopped on DRT-1231 at a pin of a kept net (eco/eco.mk)
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set nets [$net getName] 1 }
