@@ -1101,14 +1101,36 @@ next state.
 
 The ports, the pins and their order, the outline and the place of every
 released cell stay frozen. New cells start at the mean place of the cells
-that they connect to and are legalized with every released cell locked. New
+that they connect to. A global placement of the new cells alone, with every
+released cell locked, then spreads them to a target density of 0.70, and
+they are legalized with one free site kept on either side of each. Without
+that, legalization packed the free space beside their fan-in: of the 5 x 5
+um squares at 80% of cell area or more, 39 of 53 held ECO cells (run
+eco-length-5). New
 registers are scan flops (SDFH of the same drive and flavour) beside the
 released register of the same clock whose name is nearest (bit 23 of the
 same entry, for example), on that register's clock leaf, and join the scan
 chain just ahead of the nearest core scan flop on a chain that has room, so
 that the 16 chains end within two flops of an even share. Repair may size
 released cells only within their own width (a faster flavour), and buffers
-the new loads. Only the touched nets are routed again.
+the new loads.
+
+The plan was to route only the touched nets again, around the released
+wires. Six such routes (runs eco-length-1 to eco-length-4, at 8 threads,
+each about 40 minutes an iteration) stopped on DRT-1231, a pin without an
+access point, always at a released pin of a net whose released wires were
+kept: five times a scan enable pin, and once every scan enable net was
+routed again too, a flop's data pin in the third iteration. Routing the
+named net again only moved the stop. The route therefore takes every
+signal net again, as release 1.0's own ECO did (section Clock leaf drive),
+at 12 threads: every signal wire is removed before the global route, so
+that all nets get new guides together. A first such route (run
+eco-length-5) removed the wires after the global route, so the released
+nets followed release 1.0's guides beside new guides that had avoided the
+released wires; it fell only to 1,861 violations in nine iterations and was
+stopped. The released placement stays as described; the wiring of the
+whole block is new, which the goal on rerouted nets of the ECO's sign-off
+will state once a route has ended.
 
 Size
 ~~~~

@@ -55,11 +55,16 @@ $(LENGTH_STAMPS)/patch.done: $(LENGTH_STAMPS)/patch.sha
 	grep -q '^eco_length_patch: done' $(LENGTH_LOGS)/5_6_eco_length_patch.log
 	touch $@
 
+# the new cells' target density in their global placement, and the free sites that each keeps on either side
+ECO_LENGTH_DENSITY ?= 0.70
+ECO_LENGTH_PAD_SITES ?= 1
+
 $(LENGTH_STAMPS)/place.sha: $(LENGTH_STAMPS)/patch.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_6_eco_length_patch.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl)
+	$(call stamp,$(LENGTH_RESULTS)/5_6_eco_length_patch.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_DENSITY) $(ECO_LENGTH_PAD_SITES);)
 
 $(LENGTH_STAMPS)/place.done: $(LENGTH_STAMPS)/place.sha
 	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=place \
+	  ECO_GPL_DENSITY=$(ECO_LENGTH_DENSITY) ECO_PAD_SITES=$(ECO_LENGTH_PAD_SITES) \
 	  ECO_INPUT=$(LENGTH_RESULTS)/5_6_eco_length_patch.odb ECO_OUTPUT=$(LENGTH_RESULTS)/5_7_eco_length_place.odb \
 	  ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json ECO_SPEF=$(LENGTH_RESULTS)/released.spef \
 	  RUN_LOG_NAME_STEM=5_7_eco_length_place
@@ -73,10 +78,10 @@ ECO_LENGTH_SETUP_MARGIN ?= 5
 ECO_LENGTH_SLEW_MARGIN ?= 10
 
 $(LENGTH_STAMPS)/repair.sha: $(LENGTH_STAMPS)/place.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_7_eco_length_place.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/hold_fix.tcl,echo $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_SETUP_MARGIN) $(ECO_LENGTH_SLEW_MARGIN);)
+	$(call stamp,$(LENGTH_RESULTS)/5_7_eco_length_place.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/hold_fix.tcl,echo $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_SETUP_MARGIN) $(ECO_LENGTH_SLEW_MARGIN) $(ECO_LENGTH_PAD_SITES);)
 
 $(LENGTH_STAMPS)/repair.done: $(LENGTH_STAMPS)/repair.sha
-	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=repair \
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=repair ECO_PAD_SITES=$(ECO_LENGTH_PAD_SITES) \
 	  ECO_INPUT=$(LENGTH_RESULTS)/5_7_eco_length_place.odb ECO_OUTPUT=$(LENGTH_RESULTS)/5_8_eco_length_repair.odb \
 	  ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
 	  ECO_SPEF=$(LENGTH_RESULTS)/released.spef ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN) \
@@ -104,6 +109,12 @@ LENGTH_ROUTE = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CO
 
 $(LENGTH_STAMPS)/route.sha: $(LENGTH_STAMPS)/repair.done FORCE
 	$(call stamp,$(LENGTH_RESULTS)/5_8_eco_length_repair.odb flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_REROUTE_ALL) $(LENGTH_ROUTE_CORES);)
+
+# a trial that stops after the route step's global route, to judge the placement before the detailed route
+.PHONY: eco-length-grt
+eco-length-grt: $(LENGTH_STAMPS)/repair.done
+	$(LENGTH_ROUTE) ECO_GLOBAL_ONLY=1 RUN_LOG_NAME_STEM=5_9_eco_length_grt
+	grep -q '^eco_length: global route only' $(LENGTH_LOGS)/5_9_eco_length_grt.log
 
 $(LENGTH_STAMPS)/route.done: $(LENGTH_STAMPS)/route.sha
 	test -e $(JEMALLOC) || { echo "eco-length: $(JEMALLOC) missing (Debian package libjemalloc2)"; exit 1; }

@@ -4,7 +4,12 @@ Runs
 signoff.csv holds the main figures of the sign-off of the release run
 rel-fdf8337 (vt variant; the same as those of rel-c4e319a), written by
 `signoff run signoff/hualien_lex.toml --record`; the sign-off's record check
-compares later runs with it.
+compares later runs with it. Its hualien_lex_eco rows (the bench figures and
+the synthesized cells of the patched RTL of release 1.1) come from
+`signoff run signoff/hualien_lex_eco.toml --record --only
+lock,design,bench,coverage,mutants,size -j 3` of 23:44 on 27 December (six
+checks passed, 10 minutes), in the clone of run eco-length-5, with the sign-off
+files, bench and RTL patch of commit 15bb955; no layout figure of release 1.1 is recorded yet.
 
 Each row is one run of the flow or of a check that decided something. Its
 record, beside this file, gives the tool lines, the cause and the fix. Slack
@@ -176,6 +181,27 @@ the design area of the flow's report, cells and the 20 macros.
      - +6.0 (flow, estimates on new nets)
      - 0 (global route of the touched nets)
      - not routed
+     - not measured
+   * - eco-length-5
+     - as eco-length-4, route of commit 71f37e7 (every signal net, 12 threads)
+     - placement and repair again (same databases by sha1); the detailed route fell to 1,861 violations in nine
+       iterations and was stopped by hand as not converging
+     - +20.5 (flow, estimates on new nets)
+     - 0
+     - +6.0 (flow, estimates on new nets)
+     - 0 (global route of the 7,540 new nets)
+     - not routed (1,861 router violations after the ninth iteration)
+     - not measured
+   * - eco-length-6
+     - as eco-length-5, with the new cells placed globally at a target density of 0.70 and padded, and every
+       wire removed before the global route
+     - placement, repair and the route step's global route of all 150,360 nets (``make eco-length-grt``); the
+       detailed route began after it
+     - +5.3 (flow, estimates on new nets)
+     - 0
+     - +6.0 (flow, estimates on new nets)
+     - 0 (global route of every net, 28.78% of the resources)
+     - see record
      - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the

@@ -21,3 +21,12 @@ hualien_lex,setup_slack_ns,0.014311
 hualien_lex,synth_cells,142125
 hualien_lex,timed_endpoints,183422
 hualien_lex,wire_length_um,934335
+hualien_lex_eco,bench_beats_per_cycle,1
+hualien_lex_eco,bench_bist_cycles,5161
+hualien_lex_eco,bench_burst_beats_per_cycle,1
+hualien_lex_eco,bench_burst_bytes_per_cycle,16
+hualien_lex_eco,bench_bytes_per_cycle,16
+hualien_lex_eco,bench_idle_latency_cycles,24
+hualien_lex_eco,bench_unpadded_beats_per_cycle,1
+hualien_lex_eco,bench_unpadded_bytes_per_cycle,15.095
+hualien_lex_eco,synth_cells,147810

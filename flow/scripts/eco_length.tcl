@@ -49,8 +49,13 @@ proc lock_released {added} {
   return $locked
 }
 
+# New cells keep ECO_PAD_SITES free sites on each side when legalized, so that they do not pack the free space
+# beside released cells solid (run eco-length-5: 5 um squares with ECO cells reached 80 to 97% of cell area).
 proc legalize {added} {
   set locked [lock_released $added]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $added [$inst getName]]} { dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES) }
+  }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement
@@ -66,8 +71,14 @@ proc eco_parasitics {} {
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 
+# The patch puts each new cell at the mean place of the cells that it connects to. A global placement of the
+# new cells alone, every released cell locked, spreads them to a target density before legalization.
 if {$step eq "place"} {
   remove_fillers
+  set locked [lock_released $added]
+  global_placement -skip_initial_place -skip_io -density $::env(ECO_GPL_DENSITY) \
+    -pad_left $::env(ECO_PAD_SITES) -pad_right $::env(ECO_PAD_SITES)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   legalize $added
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_length_place.rpt -verbose
   eco_parasitics
@@ -180,11 +191,30 @@ if {[info exists ::env(ECO_FAILED_LOG)] && $::env(ECO_FAILED_LOG) ne ""} {
 set channel [open $::env(ECO_INPUT).added]
 foreach name [split [string trim [read $channel]] \n] { dict set added $name 1 }
 close $channel
+# ECO_REROUTE_ALL (the make default) routes every signal net again, as release 1.0's own ECO did: with released
+# wires kept, every route stopped on DRT-1231 at a pin of a kept net (eco/eco.mk). Its wires go before the global
+# route, so that every net gets a new guide: run eco-length-5 removed them after it, routed the released nets
+# along release 1.0's guides beside new guides that had avoided the released wires, and its detailed route was
+# still at 1,861 violations after ten iterations.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+set rerouted 0
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_length_route.rpt -verbose
+if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
+  # a trial that stops at the global route, to judge a placement
+  utl::report "eco_length: global route only"
+  exit
+}
 
 # the wires of every net that the patch or the repair touched go, and the detailed router routes them again
 # around the released wires
-set rerouted 0
 set nets {}
 foreach name $touched { dict set nets $name 1 }
 foreach pin $extra_pins {
@@ -211,9 +241,7 @@ dict for {name flag} $added {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] 1 }
   }
 }
-# ECO_REROUTE_ALL (the make default) routes every signal net again from the new guides, as release 1.0's own
-# ECO did: with released wires kept, every route stopped on DRT-1231 at a pin of a kept net (eco/eco.mk)
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+if {$reroute_all} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set nets [$net getName] 1 }
   }

@@ -102,18 +102,24 @@ the commit that carries this text:
   copies at released nets that matched on simulation patterns alone, failed the sign-off equivalence check on
   481 registers; the patch now proves every match with ABC (139 nets copied further), and `signoff run --only
   equiv,frozen` on its output passes both (run eco-length-2)
-- open: the ECO's database. Every detailed route of the ECO so far stopped on DRT-1231 at the scan enable pin of
-  a released flop on a scan enable net with kept wires, the last after 2 h 16 min in its third iteration (runs
-  eco-length-1 and eco-length-2); the route now takes every scan enable net along with the touched nets (12,134
-  nets) and has not been run to its end. Then its whole `signoff run` and `--release`, the own checks and
-  `make views` on it, the record with slack per mode and corner, the layout picture with the ECO cells marked
-  (`make eco-image`) and the figures of release 1.1
+- open: the ECO's database. Six detailed routes of the touched nets alone, around the kept released wires,
+  stopped on DRT-1231 at a released pin of a kept net: five times a scan enable pin, and once every scan enable
+  net was routed again too, a flop's data pin in the third iteration (runs eco-length-1 to eco-length-4). The
+  route then took every signal net again (run eco-length-5, 12 threads), but it kept release 1.0's guides for the
+  released nets, and the new cells packed the free space beside their fan-in (of 53 squares of 5 x 5 um at 80%
+  of cell area or more, 39 hold ECO cells). Its violations fell only from 2,708 to 1,861 over iterations 4 to 8,
+  and it was stopped by hand as not converging. The flow now places the new cells globally at a target density
+  of 0.70 with every released cell locked, keeps a free site on either side of each, and removes every signal
+  wire before the global route, so that all nets get new guides together (run eco-length-6, judged at global
+  route). After the route come its whole `signoff run` and `--release`, the own checks and `make views` on it,
+  the record with slack per mode and corner, the layout picture with the ECO cells marked (`make eco-image`)
+  and the figures of release 1.1
 - open: the release run of both releases. It does not fit a six-hour window from an empty build folder:
-  release 1.0's stages take 4 h 16 min (run eco-length-1), the ECO's patch, placement and repair 17 min and its
-  route about 2 hours at 8 threads (run eco-length-2, not yet to its end), and its sign-off about 70 min, as
-  release 1.0's did. The plan is two makes in one clean checkout and build folder, each inside six hours:
-  `make vt NUM_CORES=12`, then `make signoff`, which finds release 1.0's stages up to date by the content of
-  their inputs and runs the ECO beside release 1.0's sign-off. It has not been run as such yet
+  release 1.0's stages take 4 h 16 min (run eco-length-1), the ECO's patch, placement and repair about 17 min,
+  and its route at least 2 hours at 12 threads (run eco-length-5, stopped), then the two sign-offs side by side
+  (release 1.0's took 67 min at -j 12). The plan is two makes in one clean checkout and build folder, each
+  inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds release 1.0's stages up to date by
+  the content of their inputs, runs the ECO alone and then both sign-offs side by side. It has not been run
 
 Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
 netlist), `scripts/scan_capture.py` (one capture per clock with every SRAM read unknown, in Icarus),
@@ -139,9 +145,9 @@ of run rel-fdf8337, under the name that it has had since release 1.1 was added):
 
     make signoff-base NUM_CORES=12 BASE_SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
 
-`make signoff` builds the same and then signs off release 1.0 and the ECO of release 1.1 side by side (the ECO's
-stages at 8 threads and release 1.0's sign-off at 7, then the ECO's sign-off at 8); at this commit the ECO's route
-has not run to its end (runs eco-length-1 and eco-length-2), so `make signoff` is not known to pass. `SIGNOFF_ARGS=--record` makes the sign-off write
+`make signoff` builds the same, then runs the ECO of release 1.1 alone (patch, placement and repair at 8 threads,
+route at 12), then signs off release 1.0 (-j 7) and the ECO (-j 8) side by side; at this commit the ECO's route
+has not run to its end (runs eco-length-1 to eco-length-6), so `make signoff` is not known to pass. `SIGNOFF_ARGS=--record` makes the sign-off write
 `runs/signoff.csv`; without it the sign-off compares its figures with that file. The release bars are a run of their own on
 the same database (the command refuses `--record` with `--release`):
 
@@ -157,7 +163,7 @@ Other targets:
 | `make signoff-base` | every stage to the `vt` variant, then the whole `signoff run` and the own checks on it |
 | `make views-base` | hand-off views of the `vt` variant in `build/flow/results/asap7/hualien_lex/vt/views`: GDS, netlist, LEF abstract, SPEF, the constraints of each mode written flat, and a Liberty model for each corner |
 | `make eco-rtl`, `eco-synth` | the patched copy of the RTL of release 1.1 and its synthesis with the released settings (flow variant `length`) |
-| `make eco-length` | the ECO of release 1.1 on the `vt` database: patch, legalization, repair, route of the touched nets, extraction, threshold-voltage swaps, fill and GDS (steps `eco-length-place`, `eco-length-repair`) |
+| `make eco-length` | the ECO of release 1.1 on the `vt` database: patch, placement of the new cells with every released cell locked, repair, a new route of every signal net, extraction, threshold-voltage swaps, fill and GDS (steps `eco-length-place`, `eco-length-repair`; `eco-length-grt` stops at the route step's global route) |
 | `make signoff-length`, `views` | sign-off, long-token test and own checks of the ECO's database, and its hand-off views |
 | `make eco-image` | layout picture of the ECO's database with the cells that the ECO added highlighted |
 | `make long-tokens` | the long-token test on the RTL of release 1.1 (`LONG_TOKENS_RTL=released` for release 1.0, where it fails) |
