@@ -196,12 +196,13 @@ the design area of the flow's report, cells and the 20 macros.
      - as eco-length-5, with the new cells placed globally at a target density of 0.70 and padded, and every
        wire removed before the global route
      - placement, repair and the route step's global route of all 150,360 nets (``make eco-length-grt``); the
-       detailed route began after it
+       detailed route that followed ended iteration 0 at 50,095 violations (70,446 in eco-length-5) and was
+       stopped by hand halfway through iteration 1
      - +5.3 (flow, estimates on new nets)
      - 0
      - +6.0 (flow, estimates on new nets)
      - 0 (global route of every net, 28.78% of the resources)
-     - see record
+     - not routed (37,233 router violations halfway through the second iteration)
      - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the

@@ -89,5 +89,41 @@ With every signal wire removed, the route step's global route of all
      - 26.57% (1,211,436 um)
 
 Release 1.0's ECO routed clean from a global route with 2.2 points less of
-the resources used. The detailed route of this placement began at 02:33
-(``make eco-length``); its figures are in the run table once it has run.
+the resources used.
+
+Detailed route (started, not finished)
+--------------------------------------
+
+``make eco-length LENGTH_CORES=8 LENGTH_ROUTE_CORES=12`` followed at 02:33,
+with the placement and repair stamps up to date, so it began at the route
+step::
+
+  eco_length: 7551 cells added, wires of 142809 released nets removed, 150385 nets to route (1151 scan enable nets among them)
+
+Pin access took 2 min 22 s and 2 min 32 s. Against run eco-length-5, at the
+same thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point of the detailed route
+     - eco-length-5
+     - this run
+   * - iteration 0, 50%
+     - 15,138
+     - 9,735
+   * - iteration 0, 90%
+     - 41,578
+     - 26,190
+   * - end of iteration 0
+     - 70,446 (26.4 min)
+     - 50,095 (24.6 min, router peak 46,469 MB)
+   * - iteration 1, 50%
+     - 54,181
+     - 37,233 (14.9 min in)
+
+Release 1.0's own route and its ECO's route ended iteration 0 at 45,832 and
+45,497. The run was stopped by hand at 03:21, halfway through iteration 1,
+to land within the six-hour window; the stamps of placement and repair
+stand, so the next ``make eco-length`` in this build folder starts at the
+route step. Whether it converges is not known.

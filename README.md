@@ -110,8 +110,9 @@ the commit that carries this text:
   of cell area or more, 39 hold ECO cells). Its violations fell only from 2,708 to 1,861 over iterations 4 to 8,
   and it was stopped by hand as not converging. The flow now places the new cells globally at a target density
   of 0.70 with every released cell locked, keeps a free site on either side of each, and removes every signal
-  wire before the global route, so that all nets get new guides together (run eco-length-6, judged at global
-  route). After the route come its whole `signoff run` and `--release`, the own checks and `make views` on it,
+  wire before the global route, so that all nets get new guides together (run eco-length-6: no overflow on
+  all 150,360 nets; its detailed route ended the first iteration at 50,095 violations against 70,446 and was
+  stopped by hand halfway through the second, to land). After the route come its whole `signoff run` and `--release`, the own checks and `make views` on it,
   the record with slack per mode and corner, the layout picture with the ECO cells marked (`make eco-image`)
   and the figures of release 1.1
 - open: the release run of both releases. It does not fit a six-hour window from an empty build folder:
