@@ -1129,8 +1129,28 @@ eco-length-5) removed the wires after the global route, so the released
 nets followed release 1.0's guides beside new guides that had avoided the
 released wires; it fell only to 1,861 violations in nine iterations and was
 stopped. The released placement stays as described; the wiring of the
-whole block is new, which the goal on rerouted nets of the ECO's sign-off
-will state once a route has ended.
+whole block is new. With the new cells spread first, the route of every
+net converged in five iterations and 92 minutes (run eco-length-7), and
+87,339 nets came out different from release 1.0, which the goal on
+rerouted nets of the ECO's sign-off states.
+
+The leaf chosen by name did not hold once the placement had moved the new
+registers towards their fan-in: one leaf of 14 released sinks took 35 new
+registers, 21 of them 50 to 160 um from its driver, and its routed wire
+gave 299 ps of slew and hold misses of up to 46.7 ps at FF (run
+eco-length-7; the repair had read that net on placement estimates). A step
+after the route (``eco-length-clock``, flow/scripts/eco_length_clock.tcl)
+therefore moves each new register that is more than 30 um from its leaf
+driver, or on a leaf with more sinks than any leaf of the released tree
+(20), to the nearest leaf of the same tree with room. Leaves of one tree
+share their root through buffers only, so the register keeps its clock.
+The flow's hold pass then runs on the route's extracted wires with
+placement estimates on the changed nets, and every signal net is routed
+again from new guides: a route of the 480 changed nets alone, around the
+kept wires, stopped on DRT-1231 at two released pins of kept nets in its
+third iteration (run eco-length-8). The threshold-voltage
+swaps of the final step aim at 20 ps of setup at SS, since release 1.0's
+flow view read setup at SS 9.6 ps above sign-off's.
 
 Size
 ~~~~

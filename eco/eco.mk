@@ -127,15 +127,47 @@ $(LENGTH_STAMPS)/route.done: $(LENGTH_STAMPS)/route.sha
 	    && grep -q '^eco_length: done' $(LENGTH_LOGS)/5_9_eco_length_route_again.log; }
 	touch $@
 
-$(LENGTH_STAMPS)/final.sha: $(LENGTH_STAMPS)/route.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_LENGTH_SETUP_MARGIN);)
+# The clock leaves of the new registers are chosen again on the routed database, by distance and with no leaf
+# over the largest sink count of the released tree; the hold pass then runs on the extracted wires
+# (flow/scripts/eco_length_clock.tcl). The patch's choice by name had put 35 new
+# registers on one leaf of 14 sinks, up to 160 um from its driver, after the placement had moved them towards
+# their fan-in (run eco-length-7: fast hold -46.7 ps, 299 ps of clock slew). Every signal net is routed again,
+# at the route step's thread count.
+ECO_LENGTH_CLOCK_DISTANCE ?= 30
+LENGTH_CLOCK = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CORES) run \
+  RUN_SCRIPT=$(abspath flow/scripts/eco_length_clock.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
+  ECO_OUTPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
+  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef ECO_SPEF_KEPT=$(LENGTH_RESULTS)/5_9_eco_length_clock_kept.spef \
+  ECO_CLOCK_DISTANCE=$(ECO_LENGTH_CLOCK_DISTANCE) ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN)
+
+$(LENGTH_STAMPS)/clock.sha: $(LENGTH_STAMPS)/route.done FORCE
+	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_length_clock.tcl flow/scripts/hold_fix.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_CLOCK_DISTANCE) $(ECO_LENGTH_HOLD_MARGIN) $(LENGTH_ROUTE_CORES);)
+
+$(LENGTH_STAMPS)/clock.done: $(LENGTH_STAMPS)/clock.sha
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
+	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef RUN_LOG_NAME_STEM=5_9_eco_length_route_extract
+	grep -q '^eco_extract: done' $(LENGTH_LOGS)/5_9_eco_length_route_extract.log
+	rm -f $(LENGTH_LOGS)/5_9_eco_length_clock.log
+	$(LENGTH_CLOCK) RUN_LOG_NAME_STEM=5_9_eco_length_clock
+	grep -q '^eco_length_clock: done' $(LENGTH_LOGS)/5_9_eco_length_clock.log
+	touch $@
+
+.PHONY: eco-length-clock
+eco-length-clock: $(LENGTH_STAMPS)/clock.done
+
+# The threshold-voltage swaps on the routed database aim above the repair's margin: release 1.0's flow view read
+# setup at SS 9.6 ps above sign-off's (+23.9 ps against +14.3 ps on the vt database, run rel-fdf8337).
+ECO_LENGTH_VT_MARGIN ?= 20
+
+$(LENGTH_STAMPS)/final.sha: $(LENGTH_STAMPS)/clock.done FORCE
+	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_clock.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_LENGTH_VT_MARGIN);)
 
 $(LENGTH_STAMPS)/eco.done: $(LENGTH_STAMPS)/final.sha
-	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
-	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef RUN_LOG_NAME_STEM=5_10_eco_length_extract
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb \
+	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_clock.spef RUN_LOG_NAME_STEM=5_10_eco_length_extract
 	grep -q '^eco_extract: done' $(LENGTH_LOGS)/5_10_eco_length_extract.log
-	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
-	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef ECO_SETUP_MARGIN=$(ECO_LENGTH_SETUP_MARGIN) \
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb \
+	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_clock.spef ECO_SETUP_MARGIN=$(ECO_LENGTH_VT_MARGIN) \
 	  RUN_LOG_NAME_STEM=5_10_eco_length_vt
 	grep -q '^eco_vt: done' $(LENGTH_LOGS)/5_10_eco_length_vt.log
 	cp $(VT_RESULTS)/5_route.sdc $(LENGTH_RESULTS)/

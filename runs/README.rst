@@ -204,6 +204,39 @@ the design area of the flow's report, cells and the 20 macros.
      - 0 (global route of every net, 28.78% of the resources)
      - not routed (37,233 router violations halfway through the second iteration)
      - not measured
+   * - eco-length-7
+     - as eco-length-6
+     - the detailed route of every net to its end (0 violations after five iterations, 91.7 min), extraction,
+       threshold-voltage swaps, fill and GDS; hold missed at FF on the extracted wires, at new registers on one
+       crowded clock leaf (99 ps of wire to its farthest clock pin)
+     - +5.1 (flow, extracted, after 425 swaps; -101.4 before)
+     - not measured
+     - -46.7 (flow, extracted)
+     - 0 (global route of every net)
+     - 0 router violations
+     - not measured
+   * - eco-length-8
+     - as eco-length-7, with the clock step in a first form that routed the changed nets alone again,
+       around the kept wires
+     - 457 new registers on nearer leaves and 100 delay buffers; the route stopped on DRT-1231 at two
+       released pins of kept nets in its third iteration and was stopped by hand
+     - -101.4 (flow, before swaps)
+     - not measured
+     - +4.8 (flow, estimates on the changed nets)
+     - not measured
+     - not routed (1,754 router violations after the second iteration)
+     - not measured
+   * - eco-length-9
+     - as eco-length-8, with every signal net routed again in the clock step, and the final step's swaps aimed at
+       20 ps
+     - the clock step's route of every net (0 violations after five iterations, 103.3 min), extraction, 619
+       threshold-voltage swaps, fill and GDS: the ECO's database
+     - +20.4 (flow, extracted, after swaps; -105.8 before)
+     - not measured
+     - +0.4 (flow, extracted)
+     - not reported (global route of every net)
+     - 0 router violations
+     - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
 long-token test on the RTL of both releases) and eco-size (the patched synthesis against the released one).

@@ -23,7 +23,11 @@ reason = "released cells that the patch of the 32-bit length leaves without a lo
 
 # eco targets
 # run eco-length-1 on the released database: 6,646 cells from the patch (1,108 of them scan flops) and 749 from
-# its repairs, 657 released cells removed, 3,418 released wires and 10,813 nets to route again
+# its repairs, 657 released cells removed, 3,418 released wires and 10,813 nets to route again.
+# nets_rerouted was first set at 20,000 for a route of the touched nets alone. Those routes stopped on DRT-1231
+# at pins of kept nets (runs eco-length-1 to eco-length-4), so the ECO routes every signal net again (150,385
+# nets), and 87,339 of them came out different from release 1.0 (run eco-length-7, before the clock step, which
+# routes about 480 nets again); the bound keeps about 3% above that.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -42,7 +46,7 @@ max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20000
+max = 90000
 
 # sram models with the kit's pins
 [[macro]]

@@ -102,22 +102,25 @@ the commit that carries this text:
   copies at released nets that matched on simulation patterns alone, failed the sign-off equivalence check on
   481 registers; the patch now proves every match with ABC (139 nets copied further), and `signoff run --only
   equiv,frozen` on its output passes both (run eco-length-2)
-- open: the ECO's database. Six detailed routes of the touched nets alone, around the kept released wires,
-  stopped on DRT-1231 at a released pin of a kept net: five times a scan enable pin, and once every scan enable
-  net was routed again too, a flop's data pin in the third iteration (runs eco-length-1 to eco-length-4). The
-  route then took every signal net again (run eco-length-5, 12 threads), but it kept release 1.0's guides for the
-  released nets, and the new cells packed the free space beside their fan-in (of 53 squares of 5 x 5 um at 80%
-  of cell area or more, 39 hold ECO cells). Its violations fell only from 2,708 to 1,861 over iterations 4 to 8,
-  and it was stopped by hand as not converging. The flow now places the new cells globally at a target density
-  of 0.70 with every released cell locked, keeps a free site on either side of each, and removes every signal
-  wire before the global route, so that all nets get new guides together (run eco-length-6: no overflow on
-  all 150,360 nets; its detailed route ended the first iteration at 50,095 violations against 70,446 and was
-  stopped by hand halfway through the second, to land). After the route come its whole `signoff run` and `--release`, the own checks and `make views` on it,
-  the record with slack per mode and corner, the layout picture with the ECO cells marked (`make eco-image`)
-  and the figures of release 1.1
+- closed: the ECO's routed database. Six detailed routes of the touched nets alone, around the kept released
+  wires, stopped on DRT-1231 at a released pin of a kept net (runs eco-length-1 to eco-length-4), and a route of
+  every net along release 1.0's guides did not converge (run eco-length-5). With the new cells placed globally
+  at a target density of 0.70, every released cell locked, and every signal wire removed before the global
+  route, the route of all 150,385 nets converged in five iterations and 92 minutes at 12 threads (runs
+  eco-length-6 and eco-length-7)
+- closed in the flow, not yet signed off: the clock leaves of the new registers. The patch's leaf by name left
+  35 new registers on one leaf of 14 released sinks, up to 160 um from its driver, which missed hold by 46.7 ps
+  at FF on the routed wires (run eco-length-7). The step `eco-length-clock` moves 457 new registers to the
+  nearest leaf of the same tree with room, adds 100 delay buffers on the extracted wires and routes every net
+  again, since its route of the changed nets alone stopped on DRT-1231 once more (run eco-length-8); run
+  eco-length-9 has its figures
+- open: the ECO's whole `signoff run` and `--release`, the own checks and `make views` on its database, the
+  record with slack per mode and corner, the layout picture with the ECO cells marked (`make eco-image`) and the
+  figures of release 1.1
 - open: the release run of both releases. It does not fit a six-hour window from an empty build folder:
   release 1.0's stages take 4 h 16 min (run eco-length-1), the ECO's patch, placement and repair about 17 min,
-  and its route at least 2 hours at 12 threads (run eco-length-5, stopped), then the two sign-offs side by side
+  its route 92 min at 12 threads (run eco-length-7), the clock step about 110 min (run eco-length-9) and
+  fill and GDS about 15 min, then the two sign-offs side by side
   (release 1.0's took 67 min at -j 12). The plan is two makes in one clean checkout and build folder, each
   inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds release 1.0's stages up to date by
   the content of their inputs, runs the ECO alone and then both sign-offs side by side. It has not been run
