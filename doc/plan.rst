@@ -1150,7 +1150,12 @@ again from new guides: a route of the 480 changed nets alone, around the
 kept wires, stopped on DRT-1231 at two released pins of kept nets in its
 third iteration (run eco-length-8). The threshold-voltage
 swaps of the final step aim at 20 ps of setup at SS, since release 1.0's
-flow view read setup at SS 9.6 ps above sign-off's.
+flow view read setup at SS 9.6 ps above sign-off's. On that database
+(run eco-length-9) sign-off's slack check passes in every mode at every
+corner, but 133 pins at SS on 28 nets, 23 of them driven by new AO32x1
+cells, are over the 0.32 ns slew limit (worst 0.396 ns): the repair met its
+slew margin on placement estimates, and no step after the route repairs
+slew yet.
 
 Size
 ~~~~

@@ -108,18 +108,21 @@ the commit that carries this text:
   at a target density of 0.70, every released cell locked, and every signal wire removed before the global
   route, the route of all 150,385 nets converged in five iterations and 92 minutes at 12 threads (runs
   eco-length-6 and eco-length-7)
-- closed in the flow, not yet signed off: the clock leaves of the new registers. The patch's leaf by name left
-  35 new registers on one leaf of 14 released sinks, up to 160 um from its driver, which missed hold by 46.7 ps
-  at FF on the routed wires (run eco-length-7). The step `eco-length-clock` moves 457 new registers to the
-  nearest leaf of the same tree with room, adds 100 delay buffers on the extracted wires and routes every net
-  again, since its route of the changed nets alone stopped on DRT-1231 once more (run eco-length-8); run
-  eco-length-9 has its figures
-- open: the ECO's whole `signoff run` and `--release`, the own checks and `make views` on its database, the
-  record with slack per mode and corner, the layout picture with the ECO cells marked (`make eco-image`) and the
-  figures of release 1.1
+- closed: the clock leaves of the new registers. The patch's leaf by name left 35 new registers on one leaf of
+  14 released sinks, up to 160 um from its driver, which missed hold by 46.7 ps at FF on the routed wires (run
+  eco-length-7). The step `eco-length-clock` moves 457 new registers to the nearest leaf of the same tree with
+  room, adds 100 delay buffers on the extracted wires and routes every net again, since its route of the
+  changed nets alone stopped on DRT-1231 once more (run eco-length-8). On the resulting database (run
+  eco-length-9) sign-off's slack check passes in every mode at every corner: setup +13.5 ps at SS, hold +12.1,
+  +7.9 and +4.0 ps at SS, TT and FF; the own checks pass (16 chains of 1,633 to 1,663 flops, scan shift and
+  capture, SLVT 10.0%, east pin order, long-token test)
+- open, a miss: the ECO's sign-off fails electrical. 133 pins at SS are over the 0.32 ns slew limit, worst
+  0.396 ns, on 28 nets, 23 of them driven by new AO32x1 cells (run eco-length-9). The repair met its slew margin
+  on placement estimates and nothing after the route repairs slew. Not yet done: a slew repair on the routed
+  database, then the sign-off again, `--release`, `make views`, `make eco-image` and the figures of release 1.1
 - open: the release run of both releases. It does not fit a six-hour window from an empty build folder:
   release 1.0's stages take 4 h 16 min (run eco-length-1), the ECO's patch, placement and repair about 17 min,
-  its route 92 min at 12 threads (run eco-length-7), the clock step about 110 min (run eco-length-9) and
+  its route 92 min at 12 threads (run eco-length-7), the clock step 118 min (run eco-length-9) and
   fill and GDS about 15 min, then the two sign-offs side by side
   (release 1.0's took 67 min at -j 12). The plan is two makes in one clean checkout and build folder, each
   inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds release 1.0's stages up to date by
