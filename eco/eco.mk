@@ -1,7 +1,7 @@
 # release 1.1: the 32-bit token length, carried as a functional ECO on the released vt database. The released
 # RTL in rtl/ stays as it is, so make still rebuilds release 1.0; the patches apply to a copy.
 ECO_RTL_DIR := $(WORK)/eco/rtl
-ECO_RTL_PATCHES := eco/rtl.patch
+ECO_RTL_PATCHES := eco/rtl.patch eco/regs.patch
 
 .PHONY: eco-rtl
 
