@@ -318,7 +318,7 @@ rel-fdf8337 measured 5,161 cycles, on the RTL and on the final netlist. A run pr
 1. Hold scan_mode and scan_en low and keep the west stream idle
    (s_axis_tvalid low) with every tape sent.
 2. Raise bist_start, or write 1 to CTRL.BIST_START over AHB. The pin is
-   sampled from the third clk_core edge after rst_core_n rises, so a pulse
+   sampled from the fourth clk_core edge after rst_core_n rises, so a pulse
    must last past that edge.
 3. The block closes the west port and checks that its data path is
    empty. If it is not, the request is refused, BIST_STATUS.REFUSED is set

@@ -326,6 +326,9 @@ The source must keep to these rules:
   (STATUS.ENABLED_LANES).
 * It changes the lane enables and the depth limit only while no record is
   open.
+* It keeps each record short enough for the reorder pool to absorb the
+  records that start behind it while it is the oldest, or it accepts that
+  records on other lanes can be cut or discarded (see `No-loss limits`_).
 * After rst_core_n it starts again with the first beat of a record (see
   `Resets`_).
 * For the rated throughput it pads each record with spaces (0x20) to a whole
@@ -525,8 +528,9 @@ bytes. A token in progress when the error is detected is not sent, so
    * - 1
      - SYNTAX
      - An unexpected byte, a trailing comma, a missing colon, a bad
-       literal, a byte of 0x80 or above outside a string, or a byte other
-       than whitespace after the top-level value.
+       literal, a byte of 0x80 or above outside a string (right after a
+       number, NUMBER), or a byte other than whitespace after the
+       top-level value.
      - that byte
    * - 2
      - STRING
@@ -652,7 +656,7 @@ Responses
    * - write to CTRL while STATUS.CORE_READY is 1
      - 0
      - OKAY
-   * - read of a core register while STATUS.CORE_READY is 0
+   * - read or write of a core register while STATUS.CORE_READY is 0
      - 0
      - ERROR
    * - address not in the register map, or ahb_hsize not 2
@@ -731,7 +735,8 @@ write of CTRL.APPLY shows CFG_VALID = 1 and CFG_ACK = 0.
      - RO, core
      - 0
      - Tapes that ended with error class k, for k = 0 to 7. 32 bits,
-       wrapping.
+       wrapping. Counted when the east beat with the tape's last token is
+       transferred, as TAPES is.
    * - 0x060
      - TAPES
      - RO, core
@@ -765,11 +770,15 @@ write of CTRL.APPLY shows CFG_VALID = 1 and CFG_ACK = 0.
        holds that configuration. Reads 0 from the cycle after a write of
        APPLY until the acknowledgement.
    * - STATUS.CORE_READY
-     - The clk_core domain is out of reset and answers.
+     - The clk_core domain is out of reset and answers, and the register
+       file holds a copy of the core registers taken since its own reset.
    * - STATUS.ENABLED_LANES
      - Number of enabled lanes in the configuration that the core holds.
-       Reads 0 while the core holds no valid configuration and while
-       CORE_READY is 0.
+       The register file counts them when the core's acknowledgement of the
+       transfer arrives, up to three clk_fab edges after the core applies
+       it and before CFG_ACK can read 1, so a word with CFG_ACK = 1 always
+       counts the acknowledged configuration. Reads 0 while the core holds
+       no valid configuration and while CORE_READY is 0.
    * - LANE_ENABLE
      - Bit i enables lane i for new records. A write whose field
        [N_LANES-1:0] is 0 gets ERROR. Takes effect at the next APPLY.
@@ -817,8 +826,12 @@ which the core applies it.
 
    * - from, to
      - at most
-   * - end of the data phase of an APPLY write, core applies it
+   * - end of the data phase of an APPLY write, core applies it, with no
+       transfer in flight
      - 6 clk_fab cycles
+   * - end of the data phase of an APPLY write, core applies it, while
+       the handshake of the previous transfer still runs
+     - 9 clk_fab cycles
    * - APPLY write, STATUS.CFG_ACK = 1
      - 16 clk_fab cycles
    * - core holds a valid configuration, s_axis_tready high
@@ -843,7 +856,8 @@ with these properties:
 * m_axis_tready is high.
 
 The figure counts JSON bytes accepted at the west port per clk_core cycle
-over the steady part of the traffic, padding spaces included. On the same
+over the steady part of the traffic, which is the middle 80% of the accepted
+beats, padding spaces included. On the same
 traffic without padding the west port must accept one beat per cycle in the
 steady part. Because a partial last beat carries fewer than 16 bytes, the
 byte rate on unpadded records is lower. The testbench workload (test=workload)
@@ -852,6 +866,11 @@ token), and 20 of its 160 records average under 6 bytes per token, but they
 fall on different lanes at different times, and the run gives 16.000 bytes
 per cycle (``signoff run signoff/hualien_lex.toml --only design,bench`` at
 commit 96027f7).
+
+With fewer than 16 lanes the lanes set the rate, at N_LANES bytes per
+clk_core cycle on the workload. At N_LANES = 12 the workload gave 12.011
+bytes per cycle and the same records unpadded 11.770 (run
+interface-figures).
 
 Traffic that keeps every lane in step is outside the rating, even where each
 record meets the other properties. Records of one length keep the lanes one
@@ -874,7 +893,8 @@ the same run as the workload.
      - bytes per token
      - bytes per cycle
    * - burst
-     - 5 arrays around whitespace and a string, 160 bytes
+     - 5 arrays opened, 24 spaces, a string and the 5 arrays closed, 160
+       bytes
      - 14.55
      - 16.000
    * - burst6
@@ -886,7 +906,7 @@ the same run as the workload.
      - 9.41
      - 13.676
    * - burst8_128
-     - as burst8 in 128-byte records
+     - as burst8 in 128-byte records (a shorter string)
      - 7.53
      - 13.194
    * - burst10
@@ -901,8 +921,8 @@ the same run as the workload.
      - 6.40
      - 11.711
    * - burst_rounds
-     - Three rounds of 16 arrays of 79 zeros (81 tokens in 160 bytes), one
-       on each lane, followed by 48 strings of 160 bytes.
+     - Three rounds, each of 16 arrays of 79 zeros (81 tokens in 160
+       bytes), one on each lane, followed by 48 strings of 160 bytes.
      - 7.62 over the traffic, 1.98 in the dense records
      - 9.729, with 45 records cut
 
@@ -926,7 +946,13 @@ The reorder pool holds 128 rows of four tokens. A record other than the
 oldest takes a new row only while more than two rows are free, and the oldest
 record takes any free row, so two rows are always left for it. A record
 holds a row from the row's first token until the packer has read the row.
-The order queue holds 128 entries, one for each held record.
+The order queue holds 128 entries. A record takes an entry when its first
+beat passes from the west port's registers to the distributor, and keeps it
+until the packer reads the last row of its tape, which can be up to three
+east beats before those beats are transferred. The block therefore holds at
+most 133 records: 128 with entries, up to three whose tapes wait in the
+packer's output beats, and up to two whose first beats wait in the west
+port's main and skid registers.
 
 A lane that cannot get a row stops lexing, and once its beat buffer is full
 its beats wait at the west port. East back-pressure therefore stops the
@@ -997,6 +1023,18 @@ denied a row only while at most two rows are free, and under condition 2
 the oldest record holds at most its one incomplete row, so a cut needs the
 other records to hold at least 125 rows.
 
+The source keeps inside these limits through the length of its records.
+While the oldest record is open, every record that starts after it keeps
+its rows until the oldest record's tape has left, and a source in turn on
+16 lanes sends 15 beats to other lanes for each beat of the oldest record.
+With the other 15 lanes carrying 160-byte records of 26 tokens in turn, the
+densest that the rating allows at that length, an oldest record of 16 beats
+(256 bytes) lost no record, and one of 17 beats had 9 records on other lanes
+cut (run interface-figures). A record longer than the pool absorbs behind
+it can therefore have records on other lanes cut or discarded, each a
+counted outcome of the cut rule. A record of 40,044 bytes behind 375 rated
+records of 96 to 160 bytes had 248 of them discarded.
+
 Other cases
 ~~~~~~~~~~~
 
@@ -1009,9 +1047,9 @@ Other cases
    * - More records open than enabled lanes
      - The new record waits at the west port until a lane is free or the
        cut rule applies to it. The tag of a record whose beats are dropped
-       is kept in the entry of an enabled lane without an open record, or
-       else in one of two extra entries, so up to N_LANES + 2 records can
-       be open at once. When no entry is free, the record is not kept, and
+       is kept in the entry of a lane without an open record, or else in
+       one of two extra entries, so up to N_LANES + 2 records can be open
+       at once. When no entry is free, the record is not kept, and
        each of its later beats is taken as the first beat of a new record
        with the same tag and handled by the same rule. Such a record can
        leave one ERROR OVERFLOW tape, or one DROPPED count, per beat.
@@ -1084,7 +1122,9 @@ of 8 cycles leaves margin.
        before)
      - 12 clk_fab cycles
    * - rst_fab_n rises, core holds no valid configuration
-     - 8 clk_fab cycles
+     - 9 clk_fab cycles
+   * - rst_fab_n rises, STATUS.CORE_READY = 1
+     - 10 clk_fab cycles
 
 rst_core_n
 ~~~~~~~~~~
@@ -1104,13 +1144,18 @@ again with the first beat of a record and must not send the remaining beats
 of a record that was open. The tape writer must discard any tape whose
 tlast beat had not been transferred by the first edge after rst_core_n fell.
 
+bist_done and bist_fail fall at the second clk_core edge after rst_core_n
+falls.
+
 While the core is in reset, core registers and a CTRL write with BIST_START
-get ERROR, and STATUS.CORE_READY reads 0. A CTRL.APPLY written during the
-reset is carried out by the transfer at the end of the reset. A BIST request
+get ERROR, and STATUS.CORE_READY reads 0. A configuration transfer in flight
+when rst_core_n falls is abandoned, and a CTRL.APPLY written during the
+reset is carried out by the transfer at the end of the reset. That transfer
+carries the values that LANE_ENABLE and DEPTH_LIMIT hold when it starts. A BIST request
 that is on its way to the core when rst_core_n falls starts at most one run,
 and possibly none.
 
-The BIST controller samples bist_start from the third clk_core edge after
+The BIST controller samples bist_start from the fourth clk_core edge after
 rst_core_n rises. A pulse that ends before that edge is lost, and a pin that
 is already high then counts as a change from 0 to 1.
 
@@ -1125,9 +1170,12 @@ falls and stays low until software has applied a configuration (see
 `Configuration`_). Records already open wait at the west port during that
 time, and the lanes and the east port finish the work they hold.
 
-The master must drive ahb_htrans to IDLE while rst_fab_n is low, and
-ahb_hreadyout is high during the reset, as the Reset section of AMBA
-AHB-Lite requires. A transfer whose address phase is taken at one of the
+The master must drive ahb_htrans to IDLE while rst_fab_n is low. As the
+Reset section of AMBA AHB-Lite requires, ahb_hreadyout is high and
+ahb_hresp is OKAY from the first clk_fab edge after rst_fab_n falls until
+the reset ends. Core registers answer ERROR after the reset until
+STATUS.CORE_READY reads 1 again (see `Resets`_), although the core keeps
+running. A transfer whose address phase is taken at one of the
 first three clk_fab edges after rst_fab_n rises is ignored and completes with
 OKAY and no wait state. A read returns 0 and a write changes nothing. A
 transfer whose address phase is taken at a later edge is served normally.
@@ -1146,9 +1194,10 @@ to CTRL.BIST_START. A pin held high gives one run. A request that arrives
 while an earlier one is being checked or while a run is in progress is
 ignored.
 
-On a request, s_axis_tready falls at the next rising edge of clk_core and
-the west port is held closed for HOLD_CYCLES = 4 cycles. That is long enough
-for a beat accepted in the cycle of the request to reach the empty check.
+On a request, s_axis_tready falls at the first clk_core edge after the one
+that samples the request, and the west port is held closed for HOLD_CYCLES
+= 4 cycles. A beat accepted at that edge makes the request refused. The 4
+cycles are long enough for such a beat to reach the empty check.
 The block then checks that the data path is empty, which means no open
 record, no record whose tape is still to be sent, every lane idle, and no
 beat in the west skid register or the east output register. If it is empty,

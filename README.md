@@ -76,6 +76,10 @@ Closed:
   in that checkout built every hand-off view (6.4 minutes)
 
 Open (see `signoff/pending` and `runs/`):
+- records longer than the reorder pool absorbs behind them can have records on other lanes cut or discarded.
+  With the other 15 lanes carrying rated 160-byte records in turn, an oldest record of 16 beats lost nothing and
+  one of 17 beats had 9 records cut; a record of 40,044 bytes behind 375 rated records had 248 of them
+  discarded (interface, section No-loss limits; run interface-figures)
 - throughput with token runs in step on every lane: 11.711 to 15.634 bytes per cycle, and 9.729 with records
   cut on dense rounds, outside the rating (the burst runs of `signoff/bursts.toml`, review rows C1 and C2)
 - one mutant survivor (the cut_recent reload), since the interface gives no cycle at which a cut record's lane
