@@ -240,7 +240,7 @@ CI_STEPS := "signoff run signoff/hualien_lex.toml --only lock,design,bench,cover
   "$(MAKE) --no-print-directory reset-xcheck" \
   "$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_3_place_gp" \
   "signoff run signoff/hualien_lex.toml --early $(RESULTS)/3_3_place_gp.odb" \
-  "$(MAKE) --no-print-directory eco-rtl" \
+  "$(MAKE) --no-print-directory eco-rtl eco-tb" \
   "signoff run signoff/hualien_lex_eco.toml --only lock,design,bench --out build/signoff-eco-bench"
 
 ci:
@@ -326,4 +326,5 @@ include scripts/own_faults.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include eco/long_tokens.mk
+include eco/eco_tests.mk
 include eco/eco_checks.mk

@@ -51,7 +51,7 @@
   "bench": {
     "top": "hualien_lex_tb",
     "files": [
-      "tb/hualien_lex_tb.sv"
+      "build/flow/eco/tb/hualien_lex_tb.sv"
     ],
     "inc": [],
     "data": [
