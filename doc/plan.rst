@@ -1039,15 +1039,39 @@ the straps cost it little.
 ECO
 ---
 
-Release 1.1 carries a token's length as 32 bits (design review, row E1).
-The lane loop's span register grows from 24 to 32 bits, and bits [31:24] of
-the length pass through the token FIFO, the crossbar stage, the reorder
-write register and banks and the packer to the east port. Synthesis of
-release 1.0 removed those bits as constants. The change is a functional ECO
-on the signed-off vt database of release 1.0. The released RTL stays as it
-is, make applies eco/rtl.patch to a copy (``make eco-rtl``) and synthesizes
-the copy with the released settings as the flow variant length
-(``make eco-synth``).
+Release 1.1 changes the RTL in four places and is laid out as one
+functional ECO on the signed-off vt database of release 1.0:
+
+* A token's length is 32 bits (design review, row E1). The lane loop's span
+  register grows from 24 to 32 bits, and bits [31:24] of the length pass
+  through the token FIFO, the crossbar stage, the reorder write register
+  and banks and the packer to the east port. Synthesis of release 1.0
+  removed those bits as constants.
+* A configuration transfer in flight when the core enters reset is
+  abandoned. The register file drops the request once its synchronized
+  CORE_READY falls, and the pending flag starts a new transfer with the
+  register values of that time when the core is back. The core
+  acknowledges without applying any request that it sees high before its
+  request synchronizer has settled low after its reset, as the BIST request
+  path already did, so a request raised before the reset is never applied.
+* STATUS.ENABLED_LANES is counted in the fabric domain from the held data
+  of the transfer whose acknowledgement arrives, in the same cycle as the
+  handshake moves on, so a word with CFG_ACK = 1 counts the configuration
+  acknowledged. The core's lane count and its snapshot copy are removed.
+* The AHB response flops (ahb_hreadyout, ahb_hresp, ahb_hrdata and the
+  data-phase state) are reset while either stage of the fabric reset
+  synchronizer is low, so ahb_hreadyout is high from the first clk_fab edge
+  after rst_fab_n falls. They leave reset with the logic stage, so the
+  first three edges after the release stay ignored.
+
+The released RTL stays as it is. Make applies eco/rtl.patch (the length)
+and eco/regs.patch (the register file) to a copy (``make eco-rtl``) and
+synthesizes the copy with the released settings as the flow variant length
+(``make eco-synth``). The testbench of release 1.1 is the released
+testbench with eco/tb.patch, which adds one test for each register-file
+fault. Each fails on the released RTL and passes on the patched one
+(``make eco-tests``, ``make eco-tests-released``), and ``make long-tokens``
+does the same for the length.
 
 Method
 ~~~~~~
@@ -1079,21 +1103,16 @@ path alone. The cone also stops at registers, clock gates, macros and ports,
 whose names match. Synthesis buffers are not copied. The released logic
 that drove a rewired endpoint is removed where nothing else reads it.
 
-Equal values on 6,144 patterns do not make two nets equal: a term that
+Equal values on 6,144 patterns do not make two nets equal, since a term that
 compares many bits against a pattern of ones and zeros is almost never hit.
-In run eco-length-1 the patch trusted the simulation alone, and the
-equivalence check of sign-off, tried on its repaired database, found 481 of
-26,580 registers with another next state (bits [31:24] of the span and of
-the stored tokens, and the reorder write data), from about 20 released nets
-that had matched on every pattern. Every match that the patch uses is
-therefore proved before anything is written: the cones of both nets, down to
-the same register, macro and port values as in the simulation, go to ABC as
-one miter (``&fraig``, then ``&sat`` on each output with a limit of 5,000
-conflicts), and a patched net whose match is not proved, or not decided, is
-copied further back instead, whichever released net it had taken. The copy
-is built again until every match used is proved (seven rounds, 139 nets
-copied further, 123 more cells, run eco-length-2). The whole netlist is then
-proved against the patched netlist by the equivalence check of sign-off.
+Every match that the patch uses is therefore proved before anything is
+written. The cones of both nets, down to the same register, macro and port
+values as in the simulation, go to ABC as one miter (``&fraig``, then
+``&sat`` on each output with a limit of 5,000 conflicts), and a patched net
+whose match is not proved, or not decided, is copied further back instead.
+The copy is built again until every match used is proved. The whole netlist
+is then proved against the patched netlist by the equivalence check of
+sign-off.
 
 Synthesis leaves 100 registers unnamed, in the same order in both netlists.
 They are paired by that order, and the patch stops if a pair differs in its
@@ -1103,59 +1122,41 @@ The ports, the pins and their order, the outline and the place of every
 released cell stay frozen. New cells start at the mean place of the cells
 that they connect to. A global placement of the new cells alone, with every
 released cell locked, then spreads them to a target density of 0.70, and
-they are legalized with one free site kept on either side of each. Without
-that, legalization packed the free space beside their fan-in: of the 5 x 5
-um squares at 80% of cell area or more, 39 of 53 held ECO cells (run
-eco-length-5). New
-registers are scan flops (SDFH of the same drive and flavour) beside the
-released register of the same clock whose name is nearest (bit 23 of the
-same entry, for example), on that register's clock leaf, and join the scan
-chain just ahead of the nearest core scan flop on a chain that has room, so
-that the 16 chains end within two flops of an even share. Repair may size
-released cells only within their own width (a faster flavour), and buffers
-the new loads.
+they are legalized with one free site kept on either side of each, so that
+they do not pack the free space beside their fan-in. New registers are scan
+flops (SDFH of the same drive and flavour) and join the scan chain just
+ahead of the nearest core scan flop on a chain that has room, so that the
+16 chains end within two flops of an even share.
 
-The plan was to route only the touched nets again, around the released
-wires. Six such routes (runs eco-length-1 to eco-length-4, at 8 threads,
-each about 40 minutes an iteration) stopped on DRT-1231, a pin without an
-access point, always at a released pin of a net whose released wires were
-kept: five times a scan enable pin, and once every scan enable net was
-routed again too, a flop's data pin in the third iteration. Routing the
-named net again only moved the stop. The route therefore takes every
-signal net again, as release 1.0's own ECO did (section Clock leaf drive),
-at 12 threads: every signal wire is removed before the global route, so
-that all nets get new guides together. A first such route (run
-eco-length-5) removed the wires after the global route, so the released
-nets followed release 1.0's guides beside new guides that had avoided the
-released wires; it fell only to 1,861 violations in nine iterations and was
-stopped. The released placement stays as described; the wiring of the
-whole block is new. With the new cells spread first, the route of every
-net converged in five iterations and 92 minutes (run eco-length-7), and
-87,339 nets came out different from release 1.0, which the goal on
-rerouted nets of the ECO's sign-off states.
+Each new register is first hung on the clock leaf of the released register
+of the same clock whose name is nearest. Once placed, a new register more
+than 30 um from its leaf driver, or on a leaf with more sinks than any leaf
+of the released tree (20), moves to the nearest leaf of the same tree with
+room. Leaves of one tree share their root through buffers only, so the
+register keeps its clock. The changed leaves then take placement estimates
+until they are routed.
 
-The leaf chosen by name did not hold once the placement had moved the new
-registers towards their fan-in: one leaf of 14 released sinks took 35 new
-registers, 21 of them 50 to 160 um from its driver, and its routed wire
-gave 299 ps of slew and hold misses of up to 46.7 ps at FF (run
-eco-length-7; the repair had read that net on placement estimates). A step
-after the route (``eco-length-clock``, flow/scripts/eco_length_clock.tcl)
-therefore moves each new register that is more than 30 um from its leaf
-driver, or on a leaf with more sinks than any leaf of the released tree
-(20), to the nearest leaf of the same tree with room. Leaves of one tree
-share their root through buffers only, so the register keeps its clock.
-The flow's hold pass then runs on the route's extracted wires with
-placement estimates on the changed nets, and every signal net is routed
-again from new guides: a route of the 480 changed nets alone, around the
-kept wires, stopped on DRT-1231 at two released pins of kept nets in its
-third iteration (run eco-length-8). The threshold-voltage
-swaps of the final step aim at 20 ps of setup at SS, since release 1.0's
-flow view read setup at SS 9.6 ps above sign-off's. On that database
-(run eco-length-9) sign-off's slack check passes in every mode at every
-corner, but 133 pins at SS on 28 nets, 23 of them driven by new AO32x1
-cells, are over the 0.32 ns slew limit (worst 0.396 ns): the repair met its
-slew margin on placement estimates, and no step after the route repairs
-slew yet.
+Repair may size released cells only within their own width (a faster
+flavour), and buffers the new loads. Nets that connect to a new cell are
+repaired again to a slew margin of 40%, with every other net held, because
+routed wires of new nets ran up to 1.37 times their estimated slew. Hold is
+mended last by the flow's hold pass with the released parasitics.
+
+Every signal net is routed again from new guides, as release 1.0's own ECO
+did (section Clock leaf drive), at 12 threads: every signal wire is removed
+before the global route, so that all nets get new guides together. Routes of
+only the touched nets, around the kept released wires, stopped on DRT-1231
+(a pin without an access point) at released pins of kept nets. The released
+placement stays as described, and the wiring of the whole block is new.
+
+After the route, a step reads the extracted wires
+(``flow/scripts/eco_length_post.tcl``). The driver of a pin within 5% of the
+0.32 ns slew limit takes the SLVT flavour of its own width, which keeps
+every wire. Only when a clock leaf must still change, hold misses or a slew
+miss is left does the step repair with placement estimates on the changed
+nets and route every signal net again. The threshold-voltage swaps of the
+final step aim at 20 ps of setup at SS, since release 1.0's flow view read
+setup at SS 9.6 ps above sign-off's.
 
 Size
 ~~~~

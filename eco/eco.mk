@@ -58,16 +58,20 @@ $(LENGTH_STAMPS)/patch.done: $(LENGTH_STAMPS)/patch.sha
 # the new cells' target density in their global placement, and the free sites that each keeps on either side
 ECO_LENGTH_DENSITY ?= 0.70
 ECO_LENGTH_PAD_SITES ?= 1
+# a new register farther than this from its clock leaf's driver, in um, moves to a nearer leaf
+ECO_LENGTH_CLOCK_DISTANCE ?= 30
+ECO_LENGTH_SCRIPTS := flow/scripts/eco_length.tcl flow/scripts/eco_length_setup.tcl
 
 $(LENGTH_STAMPS)/place.sha: $(LENGTH_STAMPS)/patch.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_6_eco_length_patch.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_DENSITY) $(ECO_LENGTH_PAD_SITES);)
+	$(call stamp,$(LENGTH_RESULTS)/5_6_eco_length_patch.odb $(SDC) $(SETTINGS) $(ECO_LENGTH_SCRIPTS) flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_DENSITY) $(ECO_LENGTH_PAD_SITES) $(ECO_LENGTH_CLOCK_DISTANCE);)
 
 $(LENGTH_STAMPS)/place.done: $(LENGTH_STAMPS)/place.sha
 	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=place \
 	  ECO_GPL_DENSITY=$(ECO_LENGTH_DENSITY) ECO_PAD_SITES=$(ECO_LENGTH_PAD_SITES) \
+	  ECO_CLOCK_DISTANCE=$(ECO_LENGTH_CLOCK_DISTANCE) \
 	  ECO_INPUT=$(LENGTH_RESULTS)/5_6_eco_length_patch.odb ECO_OUTPUT=$(LENGTH_RESULTS)/5_7_eco_length_place.odb \
 	  ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json ECO_SPEF=$(LENGTH_RESULTS)/released.spef \
-	  RUN_LOG_NAME_STEM=5_7_eco_length_place
+	  ECO_SPEF_PLACED=$(LENGTH_RESULTS)/placed.spef RUN_LOG_NAME_STEM=5_7_eco_length_place
 	grep -q '^eco_length: done' $(LENGTH_LOGS)/5_7_eco_length_place.log
 	touch $@
 
@@ -76,17 +80,20 @@ eco-length-place: $(LENGTH_STAMPS)/place.done
 ECO_LENGTH_HOLD_MARGIN ?= 6
 ECO_LENGTH_SETUP_MARGIN ?= 5
 ECO_LENGTH_SLEW_MARGIN ?= 10
+# nets of new cells are repaired again to this slew margin, since their routed wires ran longer than the
+# estimates: up to 0.396 ns at SS after a repair to 0.288 ns (run eco-length-9), 1.37 times as much
+ECO_LENGTH_NEW_SLEW_MARGIN ?= 40
 
 $(LENGTH_STAMPS)/repair.sha: $(LENGTH_STAMPS)/place.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_7_eco_length_place.odb $(SDC) $(SETTINGS) flow/scripts/eco_length.tcl flow/scripts/hold_fix.tcl,echo $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_SETUP_MARGIN) $(ECO_LENGTH_SLEW_MARGIN) $(ECO_LENGTH_PAD_SITES);)
+	$(call stamp,$(LENGTH_RESULTS)/5_7_eco_length_place.odb $(LENGTH_RESULTS)/placed.spef $(SDC) $(SETTINGS) $(ECO_LENGTH_SCRIPTS) flow/scripts/hold_fix.tcl,echo $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_SETUP_MARGIN) $(ECO_LENGTH_SLEW_MARGIN) $(ECO_LENGTH_NEW_SLEW_MARGIN) $(ECO_LENGTH_PAD_SITES);)
 
 $(LENGTH_STAMPS)/repair.done: $(LENGTH_STAMPS)/repair.sha
 	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_length.tcl) ECO_STEP=repair ECO_PAD_SITES=$(ECO_LENGTH_PAD_SITES) \
 	  ECO_INPUT=$(LENGTH_RESULTS)/5_7_eco_length_place.odb ECO_OUTPUT=$(LENGTH_RESULTS)/5_8_eco_length_repair.odb \
 	  ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
-	  ECO_SPEF=$(LENGTH_RESULTS)/released.spef ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN) \
+	  ECO_SPEF=$(LENGTH_RESULTS)/placed.spef ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_LENGTH_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_LENGTH_SLEW_MARGIN) \
-	  RUN_LOG_NAME_STEM=5_8_eco_length_repair
+	  ECO_NEW_SLEW_MARGIN=$(ECO_LENGTH_NEW_SLEW_MARGIN) RUN_LOG_NAME_STEM=5_8_eco_length_repair
 	grep -q '^eco_length: done' $(LENGTH_LOGS)/5_8_eco_length_repair.log
 	touch $@
 
@@ -108,7 +115,7 @@ LENGTH_ROUTE = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CO
   ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json ECO_SPEF=$(LENGTH_RESULTS)/released.spef
 
 $(LENGTH_STAMPS)/route.sha: $(LENGTH_STAMPS)/repair.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_8_eco_length_repair.odb flow/scripts/eco_length.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_REROUTE_ALL) $(LENGTH_ROUTE_CORES);)
+	$(call stamp,$(LENGTH_RESULTS)/5_8_eco_length_repair.odb $(ECO_LENGTH_SCRIPTS) flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_REROUTE_ALL) $(LENGTH_ROUTE_CORES);)
 
 # a trial that stops after the route step's global route, to judge the placement before the detailed route
 .PHONY: eco-length-grt
@@ -127,47 +134,46 @@ $(LENGTH_STAMPS)/route.done: $(LENGTH_STAMPS)/route.sha
 	    && grep -q '^eco_length: done' $(LENGTH_LOGS)/5_9_eco_length_route_again.log; }
 	touch $@
 
-# The clock leaves of the new registers are chosen again on the routed database, by distance and with no leaf
-# over the largest sink count of the released tree; the hold pass then runs on the extracted wires
-# (flow/scripts/eco_length_clock.tcl). The patch's choice by name had put 35 new
-# registers on one leaf of 14 sinks, up to 160 um from its driver, after the placement had moved them towards
-# their fan-in (run eco-length-7: fast hold -46.7 ps, 299 ps of clock slew). Every signal net is routed again,
-# at the route step's thread count.
-ECO_LENGTH_CLOCK_DISTANCE ?= 30
-LENGTH_CLOCK = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CORES) run \
-  RUN_SCRIPT=$(abspath flow/scripts/eco_length_clock.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
-  ECO_OUTPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
-  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef ECO_SPEF_KEPT=$(LENGTH_RESULTS)/5_9_eco_length_clock_kept.spef \
-  ECO_CLOCK_DISTANCE=$(ECO_LENGTH_CLOCK_DISTANCE) ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN)
+# The checks that need the routed wires (flow/scripts/eco_length_post.tcl): drivers near the slew limit take
+# SLVT, which keeps every wire, and only a clock leaf to change, a hold miss or a slew miss left makes the step
+# repair and route every signal net again, at the route step's thread count.
+LENGTH_POST = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_CORES) run \
+  RUN_SCRIPT=$(abspath flow/scripts/eco_length_post.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
+  ECO_OUTPUT=$(LENGTH_RESULTS)/5_9_eco_length_post.odb ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
+  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef ECO_SPEF_KEPT=$(LENGTH_RESULTS)/5_9_eco_length_post_kept.spef \
+  ECO_CLOCK_DISTANCE=$(ECO_LENGTH_CLOCK_DISTANCE) ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_LENGTH_POST_SLEW_MARGIN)
+# drivers of pins within this share of the slew limit, in percent, take SLVT
+ECO_LENGTH_POST_SLEW_MARGIN ?= 5
 
-$(LENGTH_STAMPS)/clock.sha: $(LENGTH_STAMPS)/route.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_length_clock.tcl flow/scripts/hold_fix.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_CLOCK_DISTANCE) $(ECO_LENGTH_HOLD_MARGIN) $(LENGTH_ROUTE_CORES);)
+$(LENGTH_STAMPS)/post.sha: $(LENGTH_STAMPS)/route.done FORCE
+	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_length_post.tcl flow/scripts/eco_length_setup.tcl flow/scripts/hold_fix.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_CLOCK_DISTANCE) $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_POST_SLEW_MARGIN) $(LENGTH_ROUTE_CORES);)
 
-$(LENGTH_STAMPS)/clock.done: $(LENGTH_STAMPS)/clock.sha
+$(LENGTH_STAMPS)/post.done: $(LENGTH_STAMPS)/post.sha
 	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
 	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef RUN_LOG_NAME_STEM=5_9_eco_length_route_extract
 	grep -q '^eco_extract: done' $(LENGTH_LOGS)/5_9_eco_length_route_extract.log
-	rm -f $(LENGTH_LOGS)/5_9_eco_length_clock.log
-	$(LENGTH_CLOCK) RUN_LOG_NAME_STEM=5_9_eco_length_clock
-	grep -q '^eco_length_clock: done' $(LENGTH_LOGS)/5_9_eco_length_clock.log
+	rm -f $(LENGTH_LOGS)/5_9_eco_length_post.log
+	$(LENGTH_POST) RUN_LOG_NAME_STEM=5_9_eco_length_post
+	grep -q '^eco_length_post: done' $(LENGTH_LOGS)/5_9_eco_length_post.log
 	touch $@
 
-.PHONY: eco-length-clock
-eco-length-clock: $(LENGTH_STAMPS)/clock.done
+.PHONY: eco-length-post
+eco-length-post: $(LENGTH_STAMPS)/post.done
 
 # The threshold-voltage swaps on the routed database aim above the repair's margin: release 1.0's flow view read
 # setup at SS 9.6 ps above sign-off's (+23.9 ps against +14.3 ps on the vt database, run rel-fdf8337).
 ECO_LENGTH_VT_MARGIN ?= 20
 
-$(LENGTH_STAMPS)/final.sha: $(LENGTH_STAMPS)/clock.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_clock.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_LENGTH_VT_MARGIN);)
+$(LENGTH_STAMPS)/final.sha: $(LENGTH_STAMPS)/post.done FORCE
+	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_post.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl flow/scripts/clock_leaf.tcl,echo $(ECO_LENGTH_VT_MARGIN);)
 
 $(LENGTH_STAMPS)/eco.done: $(LENGTH_STAMPS)/final.sha
-	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb \
-	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_clock.spef RUN_LOG_NAME_STEM=5_10_eco_length_extract
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_post.odb \
+	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_post.spef RUN_LOG_NAME_STEM=5_10_eco_length_extract
 	grep -q '^eco_extract: done' $(LENGTH_LOGS)/5_10_eco_length_extract.log
-	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_clock.odb \
-	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_clock.spef ECO_SETUP_MARGIN=$(ECO_LENGTH_VT_MARGIN) \
+	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_post.odb \
+	  ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_post.spef ECO_SETUP_MARGIN=$(ECO_LENGTH_VT_MARGIN) \
 	  RUN_LOG_NAME_STEM=5_10_eco_length_vt
 	grep -q '^eco_vt: done' $(LENGTH_LOGS)/5_10_eco_length_vt.log
 	cp $(VT_RESULTS)/5_route.sdc $(LENGTH_RESULTS)/

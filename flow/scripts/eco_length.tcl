@@ -1,42 +1,11 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
-source $::env(LAYER_PARASITICS_FILE)
-set block [ord::get_db_block]
+set ::eco_script eco_length
 set step $::env(ECO_STEP)
 if {$step ni {place repair route}} { utl::error FLW 972 "eco_length: no step $step" }
+source [file join $::env(FLOW_SCRIPTS) eco_length_setup.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(HUALIEN_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-package require json
-set channel [open $::env(ECO_REPORT)]
-set patch [json::json2dict [read $channel]]
-close $channel
 set added {}
 foreach name [dict get $patch created] { dict set added $name 1 }
 set touched [concat [dict get $patch nets_touched] [dict get $patch nets_created]]
-
-proc eco_slack {label} {
-  set line "eco_length $label:"
-  foreach corner {slow fast} {
-    append line [format " %s setup %.1f ps hold %.1f ps," $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
-  utl::report [string trimright $line ,]
-}
-
-proc eco_misses {label} {
-  set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]]
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]]
-  utl::report "eco_length $label: $setup setup and $hold hold endpoints below 0 ps,\
- [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-}
 
 # released cells stay where they are, and only the new ones are legalized
 proc lock_released {added} {
@@ -62,10 +31,12 @@ proc legalize {added} {
 }
 
 # new and touched nets take placement estimates, every other net its extracted parasitics. Estimates from the
-# global route stopped the repair on a released net whose route did not reach its pins (RSZ-0074).
+# global route stopped the repair on a released net whose route did not reach its pins (RSZ-0074). The place
+# step writes the parasitics that the later steps read, without the clock leaves that it changed.
+set ::eco_spef $::env(ECO_SPEF)
 proc eco_parasitics {} {
   estimate_parasitics -placement
-  foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+  foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
 }
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -80,6 +51,9 @@ if {$step eq "place"} {
     -pad_left $::env(ECO_PAD_SITES) -pad_right $::env(ECO_PAD_SITES)
   foreach inst $locked { $inst setPlacementStatus PLACED }
   legalize $added
+  set changed [choose_leaves $new_flops $::env(ECO_CLOCK_DISTANCE)]
+  filter_spef $::env(ECO_SPEF) $::env(ECO_SPEF_PLACED) $changed
+  set ::eco_spef $::env(ECO_SPEF_PLACED)
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_length_place.rpt -verbose
   eco_parasitics
   eco_slack "placed"
@@ -147,6 +121,32 @@ foreach pass {1 2} {
   eco_parasitics
   eco_slack "setup pass $pass"
 }
+
+# The routed wires of new nets ran longer than their placement estimates: after a repair with a 10% slew margin,
+# 28 nets of new drivers reached up to 0.396 ns at SS against the 0.32 ns limit (run eco-length-9). Nets that
+# connect to a new cell are repaired again with a wider margin, every other net held.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set released_only 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $released [[$iterm getInst] getName]]} {
+      set released_only 0
+      break
+    }
+  }
+  if {$released_only} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+dict for {name old_name} $released { [$block findInst $name] setDoNotTouch 1 }
+repair_design -slew_margin $::env(ECO_NEW_SLEW_MARGIN)
+dict for {name old_name} $released { [$block findInst $name] setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+legalize [new_cells $released]
+eco_parasitics
+eco_slack "slew pass"
 
 # Hold comes last, since rebuffering for setup takes hold buffers out again. repair_timing estimates every net,
 # the clock tree too, which moved the skew at new scan flops by up to 60 ps against the extracted tree, so hold
@@ -257,18 +257,6 @@ dict for {name flag} $nets {
 utl::report "eco_length: [dict size $added] cells added, wires of $rerouted released nets removed,\
  [dict size $nets] nets to route ($scan_enable_nets scan enable nets among them)"
 
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_length_drc.rpt -verbose 1 {*}$route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
+eco_detailed_route $::env(REPORTS_DIR)/5_6_eco_length_drc.rpt
 write_db $::env(ECO_OUTPUT)
 utl::report "eco_length: done"
