@@ -184,12 +184,15 @@ $(LENGTH_STAMPS)/eco.done: $(LENGTH_STAMPS)/final.sha
 
 eco-length: $(LENGTH_STAMPS)/eco.done
 
-# sign-off of the ECO: the long-token test, the ECO's own configuration and the own checks on its database
+# sign-off of the ECO: the long-token test and the register file tests, each of which must also fail on release
+# 1.0, the ECO's own configuration and the own checks on its database
 LENGTH_SIGNOFF_CORES ?= 8
 
 signoff-length: $(LENGTH_STAMPS)/eco.done
 	rm -f $(WORK)/signoff-eco.failed
 	$(MAKE) --no-print-directory long-tokens || touch $(WORK)/signoff-eco.failed
+	$(MAKE) --no-print-directory eco-tests || touch $(WORK)/signoff-eco.failed
+	$(MAKE) --no-print-directory eco-tests-released || touch $(WORK)/signoff-eco.failed
 	signoff run signoff/hualien_lex_eco.toml -j $(LENGTH_SIGNOFF_CORES) $(SIGNOFF_ARGS) || touch $(WORK)/signoff-eco.failed
 	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check || touch $(WORK)/signoff-eco.failed; done
 	test ! -e $(WORK)/signoff-eco.failed

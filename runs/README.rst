@@ -239,4 +239,6 @@ the design area of the flow's report, cells and the 20 macros.
      - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
-long-token test on the RTL of both releases) and eco-size (the patched synthesis against the released one).
+long-token test on the RTL of both releases), eco-tests (the register-file tests on the RTL of both releases),
+eco-size (the patched synthesis against the released one) and interface-figures (simulations that give figures of
+the interface document).

@@ -88,49 +88,39 @@ Open (see `signoff/pending` and `runs/`):
 
 ### Release 1.1 (in progress, not signed off)
 
-Release 1.0 gives a STRING or NUMBER token of 2^24 bytes or more its length modulo 2^24, while the interface gives
-a 32-bit length (review row E1). Release 1.1 fixes this as a functional ECO on the signed-off vt database: the
-released RTL stays in `rtl/` and `eco/rtl.patch` widens the lane loop's span to 32 bits in a copy. State at
-the commit that carries this text:
+Release 1.1 changes the RTL in four places, as one functional ECO on the signed-off vt database (doc/plan.rst,
+section ECO). The released RTL stays in `rtl/`; `eco/rtl.patch` and `eco/regs.patch` change a copy:
 
-- closed: the interface states the 32-bit length and what a token of 2^32 bytes or more gives, and the NUMBER
-  error class allows a signed exponent (row E2); `make long-tokens` runs tokens of 2^24 - 1, 2^24 and 2^24 + 1
-  bytes on the whole block against the model, passes on the patched RTL and fails on release 1.0 (run
-  eco-long-tokens); the main bench passes on the patched RTL, and coverage and mutants are those of release 1.0
-  (98.7% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants caught, the same two survivors; run eco-bench); the patch is
-  sized (doc/plan.rst, section ECO; run eco-size); the ECO flow (`make eco-length`, flow variant length),
-  its sign-off configuration `signoff/hualien_lex_eco.toml` with the [frozen] except list of the 657 removed
-  cells (`signoff/hualien_lex_eco.except.toml`, written by `scripts/eco_frozen_except.py`) and its own checks
-  are written; release 1.0 rebuilds unchanged (run eco-length-1, databases equal by sha1 to rel-fdf8337)
-- closed: the patch is equivalent to the patched RTL's synthesis. Run eco-length-1's patch, which stopped its
-  copies at released nets that matched on simulation patterns alone, failed the sign-off equivalence check on
-  481 registers; the patch now proves every match with ABC (139 nets copied further), and `signoff run --only
-  equiv,frozen` on its output passes both (run eco-length-2)
-- closed: the ECO's routed database. Six detailed routes of the touched nets alone, around the kept released
-  wires, stopped on DRT-1231 at a released pin of a kept net (runs eco-length-1 to eco-length-4), and a route of
-  every net along release 1.0's guides did not converge (run eco-length-5). With the new cells placed globally
-  at a target density of 0.70, every released cell locked, and every signal wire removed before the global
-  route, the route of all 150,385 nets converged in five iterations and 92 minutes at 12 threads (runs
-  eco-length-6 and eco-length-7)
-- closed: the clock leaves of the new registers. The patch's leaf by name left 35 new registers on one leaf of
-  14 released sinks, up to 160 um from its driver, which missed hold by 46.7 ps at FF on the routed wires (run
-  eco-length-7). The step `eco-length-clock` moves 457 new registers to the nearest leaf of the same tree with
-  room, adds 100 delay buffers on the extracted wires and routes every net again, since its route of the
-  changed nets alone stopped on DRT-1231 once more (run eco-length-8). On the resulting database (run
-  eco-length-9) sign-off's slack check passes in every mode at every corner: setup +13.5 ps at SS, hold +12.1,
-  +7.9 and +4.0 ps at SS, TT and FF; the own checks pass (16 chains of 1,633 to 1,663 flops, scan shift and
-  capture, SLVT 10.0%, east pin order, long-token test)
-- open, a miss: the ECO's sign-off fails electrical. 133 pins at SS are over the 0.32 ns slew limit, worst
-  0.396 ns, on 28 nets, 23 of them driven by new AO32x1 cells (run eco-length-9). The repair met its slew margin
-  on placement estimates and nothing after the route repairs slew. Not yet done: a slew repair on the routed
-  database, then the sign-off again, `--release`, `make views`, `make eco-image` and the figures of release 1.1
-- open: the release run of both releases. It does not fit a six-hour window from an empty build folder:
-  release 1.0's stages take 4 h 16 min (run eco-length-1), the ECO's patch, placement and repair about 17 min,
-  its route 92 min at 12 threads (run eco-length-7), the clock step 118 min (run eco-length-9) and
-  fill and GDS about 15 min, then the two sign-offs side by side
-  (release 1.0's took 67 min at -j 12). The plan is two makes in one clean checkout and build folder, each
-  inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds release 1.0's stages up to date by
-  the content of their inputs, runs the ECO alone and then both sign-offs side by side. It has not been run
+- a STRING or NUMBER token carries a 32-bit length (review row E1), where release 1.0 gives its length modulo 2^24
+- a configuration transfer in flight when rst_core_n falls is abandoned, so every record after a core reset is
+  lexed with the configuration that the register file holds at the end of the reset
+- STATUS.ENABLED_LANES counts the configuration that the core has acknowledged whenever CFG_ACK reads 1
+- ahb_hreadyout is high from the first clk_fab edge after rst_fab_n falls
+
+State at the commit that carries this text:
+
+- closed: the interface document states each change. `make long-tokens` and `make eco-tests` (the register-file
+  tests of `eco/tb.patch`, which test=resets of the ECO's bench also runs) pass on the patched RTL, and
+  `make long-tokens LONG_TOKENS_RTL=released` and `make eco-tests-released` fail on release 1.0 with the fault of
+  each test (runs eco-long-tokens and eco-tests); `signoff run signoff/hualien_lex_eco.toml --only
+  lock,design,bench` passes, bench 16 of 16
+- closed: the ECO flow (`make eco-length`, flow variant length), its sign-off configuration
+  `signoff/hualien_lex_eco.toml` with the [frozen] except list written by `scripts/eco_frozen_except.py`, and its
+  own checks. Run eco-length-9, on the length change alone, gave a routed database whose sign-off passed slack in
+  every mode and corner and failed electrical on 133 pins over the 0.32 ns slew limit at SS; the flow now repairs
+  new nets to a wider slew margin and checks slew on the routed wires (doc/plan.rst, section ECO)
+- open: the ECO of the combined patch, its whole sign-off under `signoff/hualien_lex_eco.toml` and under
+  `--release`, the own checks on its database, `make views` and `make eco-image`
+- open: the release run of both releases. Release 1.0's stages take 4 h 16 min from an empty build folder (run
+  eco-length-1), the ECO's patch, placement and repair about 20 min, its route about 100 min at 12 threads (run
+  eco-length-7), the final steps about 20 min and each sign-off about 70 min. The plan is two makes in one clean
+  checkout and build folder, each inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds
+  release 1.0's stages up to date by the content of their inputs, runs the ECO alone and then both sign-offs side
+  by side. It has not been run
+
+`flow/scripts/eco_length_clock.tcl`, the clock step that chose the new registers' leaves after the route and routed
+every net a second time, is no longer part of the build or CI. It stays in the tree and runs at commit f9cbe3a
+(`make eco-length-clock`, run eco-length-9); the place and post steps do its work now.
 
 Own checks that stand beside the sign-off command: `scripts/scan_shift.py` (shift through every chain of a
 netlist), `scripts/scan_capture.py` (one capture per clock with every SRAM read unknown, in Icarus),
@@ -157,8 +147,8 @@ of run rel-fdf8337, under the name that it has had since release 1.1 was added):
     make signoff-base NUM_CORES=12 BASE_SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
 
 `make signoff` builds the same, then runs the ECO of release 1.1 alone (patch, placement and repair at 8 threads,
-route at 12), then signs off release 1.0 (-j 7) and the ECO (-j 8) side by side; at this commit the ECO's route
-has not run to its end (runs eco-length-1 to eco-length-6), so `make signoff` is not known to pass. `SIGNOFF_ARGS=--record` makes the sign-off write
+route and post steps at 12), then signs off release 1.0 (-j 7) and the ECO (-j 8) side by side; at this commit the
+ECO of the combined patch has not run to its end, so `make signoff` is not known to pass. `SIGNOFF_ARGS=--record` makes the sign-off write
 `runs/signoff.csv`; without it the sign-off compares its figures with that file. The release bars are a run of their own on
 the same database (the command refuses `--record` with `--release`):
 
@@ -174,8 +164,9 @@ Other targets:
 | `make signoff-base` | every stage to the `vt` variant, then the whole `signoff run` and the own checks on it |
 | `make views-base` | hand-off views of the `vt` variant in `build/flow/results/asap7/hualien_lex/vt/views`: GDS, netlist, LEF abstract, SPEF, the constraints of each mode written flat, and a Liberty model for each corner |
 | `make eco-rtl`, `eco-synth` | the patched copy of the RTL of release 1.1 and its synthesis with the released settings (flow variant `length`) |
-| `make eco-length` | the ECO of release 1.1 on the `vt` database: patch, placement of the new cells with every released cell locked, repair, a new route of every signal net, extraction, threshold-voltage swaps, fill and GDS (steps `eco-length-place`, `eco-length-repair`; `eco-length-grt` stops at the route step's global route) |
-| `make signoff-length`, `views` | sign-off, long-token test and own checks of the ECO's database, and its hand-off views |
+| `make eco-length` | the ECO of release 1.1 on the `vt` database: patch, placement of the new cells with every released cell locked and their clock leaves, repair, a new route of every signal net, the post-route slew and hold checks, extraction, threshold-voltage swaps, fill and GDS (steps `eco-length-place`, `eco-length-repair`, `eco-length-post`; `eco-length-grt` stops at the route step's global route) |
+| `make signoff-length`, `views` | sign-off, long-token and register-file tests and own checks of the ECO's database, and its hand-off views |
+| `make eco-tests`, `eco-tests-released` | the register-file tests of release 1.1 on its RTL, where they pass, and on release 1.0, where each must fail with its fault |
 | `make eco-image` | layout picture of the ECO's database with the cells that the ECO added highlighted |
 | `make long-tokens` | the long-token test on the RTL of release 1.1 (`LONG_TOKENS_RTL=released` for release 1.0, where it fails) |
 | `make pin-order` | the east-edge pin order for the tape writer from the hand-off database, checked for side and tape order |
