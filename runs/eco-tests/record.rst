@@ -42,3 +42,11 @@ reset, the wait state of a refused write, back-to-back reads without a wait
 state, and CFG_ACK within 16 cycles. The ignored-read check of status_lanes
 cannot show a fault, since STATUS reads 0 there anyway; hready_reset's
 checks of the ignored transfers do.
+
+Coverage and mutants of the ECO's bench on the patched RTL, ``signoff run
+signoff/hualien_lex_eco.toml --only coverage,mutants -j 3``: PASS, 98.70%
+of lines and 97.66% of branches; 29 of 30 mutants and 19 of 20 control
+mutants caught, with the same two survivors as release 1.0 (the cut_recent
+reload in lex_distributor.sv and the BIST collar's bist_run stuck at 1,
+runs/mutants.rst). ``make long-tokens`` on the same RTL: BENCH PASS
+(6 min 23 s with the build). ``make reset-xcheck-eco``: PASS.

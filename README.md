@@ -103,7 +103,8 @@ State at the commit that carries this text:
   tests of `eco/tb.patch`, which test=resets of the ECO's bench also runs) pass on the patched RTL, and
   `make long-tokens LONG_TOKENS_RTL=released` and `make eco-tests-released` fail on release 1.0 with the fault of
   each test (runs eco-long-tokens and eco-tests); `signoff run signoff/hualien_lex_eco.toml --only
-  lock,design,bench` passes, bench 16 of 16
+  lock,design,bench,coverage,mutants` passes, bench 16 of 16, 98.7% of lines and 97.7% of branches, 29 of 30 and 19
+  of 20 mutants caught with the two survivors of release 1.0 (run eco-tests)
 - closed: the ECO flow (`make eco-length`, flow variant length), its sign-off configuration
   `signoff/hualien_lex_eco.toml` with the [frozen] except list written by `scripts/eco_frozen_except.py`, and its
   own checks. Run eco-length-9, on the length change alone, gave a routed database whose sign-off passed slack in
