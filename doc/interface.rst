@@ -1116,14 +1116,16 @@ of 8 cycles leaves margin.
 
    * - from, to
      - at most
-   * - rst_core_n rises, STATUS.CORE_READY = 1
+   * - rst_core_n rises, STATUS.CORE_READY = 1 (the register file holds a
+       copy of the core registers taken after the reset)
      - 10 clk_fab cycles
    * - rst_core_n rises, core holds a valid configuration (APPLY written
        before)
      - 12 clk_fab cycles
    * - rst_fab_n rises, core holds no valid configuration
      - 9 clk_fab cycles
-   * - rst_fab_n rises, STATUS.CORE_READY = 1
+   * - rst_fab_n rises, STATUS.CORE_READY = 1 (the register file holds a
+       copy of the core registers taken after its reset)
      - 10 clk_fab cycles
 
 rst_core_n
