@@ -326,12 +326,52 @@ def main(banned, proved, round_number):
         fail(f"{len(unnamed_patched)} unnamed registers in the patched netlist, {len(unnamed_released)} released")
     alias = dict(zip(unnamed_patched, unnamed_released))
 
+    # Registers that synthesis renamed. Yosys appends the cell type it inferred ($_SDFFE_PNNP_, for example), which
+    # changes with a register's reset condition, and it keeps one name of a group of equal registers, which can be
+    # another member's in another synthesis (the BIST collars' shared bg_q). A register of the patched netlist
+    # whose name the released database lacks pairs with the released register of the same name without that
+    # suffix, or else with the only released register missing from the patched netlist that has the same last
+    # two name parts. A pair keeps the released register, and its D pin is a changed endpoint when its next
+    # state differs.
+    def stem(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    def leaf(name):
+        return ".".join(stem(name).split(".")[-2:])
+
+    missing_patched = sorted(name for name in patched.flops()
+                             if name not in alias and name not in released.masters)
+    missing_released = sorted(name for name in released.flops()
+                              if name not in patched.masters and not re.match(r"^_\d+_$", name))
+    by_stem = collections.defaultdict(list)
+    by_leaf = collections.defaultdict(list)
+    for name in missing_released:
+        by_stem[stem(name)].append(name)
+        by_leaf[leaf(name)].append(name)
+    renamed = {}
+    taken = set()
+    for name in missing_patched:
+        if len(by_stem.get(stem(name), [])) == 1 and by_stem[stem(name)][0] not in taken:
+            renamed[name] = by_stem[stem(name)][0]
+            taken.add(renamed[name])
+    for name in missing_patched:
+        if name in renamed:
+            continue
+        candidates = [other for other in by_leaf.get(leaf(name), []) if other not in taken]
+        same_leaf = [other for other in missing_patched if other not in renamed and leaf(other) == leaf(name)]
+        if len(candidates) == 1 and len(same_leaf) == 1 and "." in stem(name):
+            renamed[name] = candidates[0]
+            taken.add(candidates[0])
+    alias.update(renamed)
+    report_renamed = {name: renamed[name] for name in sorted(renamed)}
+
     if "values" not in CACHE:
         CACHE["values"] = (simulate(patched, functions, alias), simulate(released, functions, {}))
     values_patched, values_released = CACHE["values"]
 
     new_flops = sorted(name for name in patched.flops() if alias.get(name, name) not in released.masters)
     report["registers_added"] = len(new_flops)
+    report["registers_renamed"] = report_renamed
 
     # nets of the patched netlist that depend on a new register
     tainted = set()
@@ -366,7 +406,7 @@ def main(banned, proved, round_number):
             released_net = released.pins[target].get(pin)
             same = released_net is not None and values_patched[net] == values_released.get(released_net)
             if not same or net in tainted:
-                if inst in alias:
+                if inst in alias and inst not in renamed:
                     unnamed_mismatch.append(inst)
                 changed.append((inst, pin))
     if unnamed_mismatch:
