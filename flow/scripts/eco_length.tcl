@@ -124,7 +124,9 @@ foreach pass {1 2} {
 
 # The routed wires of new nets ran longer than their placement estimates: after a repair with a 10% slew margin,
 # 28 nets of new drivers reached up to 0.396 ns at SS against the 0.32 ns limit (run eco-length-9). Nets that
-# connect to a new cell are repaired again with a wider margin, every other net held.
+# connect to a new cell are repaired again with a wider margin, every other net held. Released cells are not held,
+# since buffering stops on a held load pin (RSZ-3006), so a released cell resized to another width goes back to
+# its own width in the new flavour.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} continue
@@ -140,10 +142,10 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-dict for {name old_name} $released { [$block findInst $name] setDoNotTouch 1 }
 repair_design -slew_margin $::env(ECO_NEW_SLEW_MARGIN)
-dict for {name old_name} $released { [$block findInst $name] setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
+set wider [narrow_released $released]
+if {$wider} { utl::warn FLW 973 "eco_length slew pass: $wider released cells resized, put back to their width" }
 legalize [new_cells $released]
 eco_parasitics
 eco_slack "slew pass"
