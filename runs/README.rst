@@ -237,6 +237,16 @@ the design area of the flow's report, cells and the 20 macros.
      - not reported (global route of every net)
      - 0 router violations
      - not measured
+   * - eco-length-10
+     - release 1.0 rebuilt (equal by sha1 to rel-fdf8337), then the combined release 1.1 patch (length and register
+       file) with the patch's register pairing, the leaf choice at placement and the new-net slew pass
+     - patch, placement; first repair stopped on RSZ-3006 and run again; route in progress at the time of writing
+     - -4.2 (flow, placed)
+     - not measured
+     - -55.7 (flow, placed)
+     - 0 (placement's global route)
+     - not measured
+     - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
 long-token test on the RTL of both releases), eco-tests (the register-file tests on the RTL of both releases),

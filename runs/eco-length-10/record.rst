@@ -1,0 +1,77 @@
+Run eco-length-10: the combined release 1.1 patch on a rebuilt release 1.0
+===========================================================================
+
+Release 1.0 rebuilt
+-------------------
+
+In a clean clone of commit f9cbe3a (the ECO files of later commits copied in
+as they were written, none of them an input of release 1.0's stages) with an
+empty build folder, ``make vt NUM_CORES=12`` ran from 21:31 to 02:15 (4 h 43
+min, peak resident 48,976,868 KB, with eco-synth and short simulations beside
+it at the start). Its databases equal those of the release run rel-fdf8337 by
+sha1, so release 1.0 still rebuilds unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha1, this rebuild and rel-fdf8337
+   * - base/5_route.odb
+     - 62799a7df0f3d48a47a0d457712adb2f2153b5d4
+   * - vt/6_final.odb
+     - 8f276db2a17c31db5e8a0f8a844afe78a7db6440
+   * - vt/6_final.v
+     - daa0daf8e18f6e3b944c6d108edeff54eee7ae01
+   * - vt/6_final.def
+     - 4934efe05aad42b62d6024cf3831d4b0bdb278be
+
+``make eco-synth LENGTH_CORES=8`` synthesized the patched copy (eco/rtl.patch
+and eco/regs.patch) in 7 min 16 s.
+
+Patch
+-----
+
+The first patch took every register whose name the released database lacks
+as new::
+
+  eco_length_patch: 1156 registers and 7462 cells added, 2805 cells removed,
+  2149 endpoints, 993 released pins rewired, 5609 released nets touched
+
+Synthesis had merged the equal bg_q registers of all BIST collars under the
+name of lane 7's collar, where release 1.0 kept that of reorder bank 0, so
+the patch treated the shared background select as a new register, and every
+collar's data and all 768 SRAM input pins behind it as changed (512 stack
+and 256 reorder bank pins rewired, 1,134 BUFx2 and 777 AO21x1 removed). The
+41 AHB response flops of the register file came out with another Yosys type
+suffix ($_SDFFE_PP0P_ for $_SDFFE_PN0P_), since their reset is now the OR
+of two stages. That repair was stopped in its setup passes.
+
+The patch now pairs such registers with their released namesakes (commit
+0c7eef5, doc/plan.rst section ECO)::
+
+  eco_length_patch: round 6: 4050 matched nets, 0 proved now, 0 not proved
+  eco_length_patch: 1114 registers and 6427 cells added, 763 cells removed,
+  1305 endpoints, 191 released pins rewired, 4738 released nets touched
+
+42 registers pair as renamed: bg_q, ahb_hrdata[31:0], ahb_hreadyout,
+ahb_hresp, data_word[4:0], data_write and error_first. The 1,114 new
+registers are the 1,108 of the length and held_lanes[4:0] and cfg_armed.
+
+Placement
+---------
+
+The leaf choice at placement moved 460 new registers to another leaf (279
+leaves changed, 4 left over 30 um with no nearer leaf with room). Global
+route of the placed database: no overflow. Placed, in the flow's view:
+setup -4.2 ps at SS, hold -55.7 ps at SS and -49.6 ps at FF, 291 slew and 1
+capacitance misses on estimates.
+
+Repair
+------
+
+The first repair with the new-net slew pass stopped on RSZ-3006: it held
+every released cell, and a buffer could not go in front of the held D pin
+of u_reorder.wdata_q[31]. The pass now holds only the nets without a new
+cell (commit 8d46d51). Before the stop, setup at SS was +36.4 ps after the
+two setup passes.

@@ -110,10 +110,14 @@ State at the commit that carries this text:
   own checks. Run eco-length-9, on the length change alone, gave a routed database whose sign-off passed slack in
   every mode and corner and failed electrical on 133 pins over the 0.32 ns slew limit at SS; the flow now repairs
   new nets to a wider slew margin and checks slew on the routed wires (doc/plan.rst, section ECO)
-- open: the ECO of the combined patch, its whole sign-off under `signoff/hualien_lex_eco.toml` and under
-  `--release`, the own checks on its database, `make views` and `make eco-image`
-- open: the release run of both releases. Release 1.0's stages take 4 h 16 min from an empty build folder (run
-  eco-length-1), the ECO's patch, placement and repair about 20 min, its route about 100 min at 12 threads (run
+- closed: release 1.0 still rebuilds unchanged. `make vt NUM_CORES=12` in a clean clone with an empty build folder
+  gave databases equal by sha1 to those of rel-fdf8337 (run eco-length-10)
+- open: the ECO of the combined patch. In run eco-length-10 the patch added 1,114 registers and 6,427 cells and
+  removed 763 released cells, and the placement's global route had no overflow; its repair, route and final steps
+  had not ended at this commit. Then its whole sign-off under `signoff/hualien_lex_eco.toml` and under `--release`,
+  the own checks on its database, `make views` and `make eco-image`
+- open: the release run of both releases. Release 1.0's stages take 4 h 16 min to 4 h 43 min from an empty build
+  folder (runs eco-length-1 and eco-length-10), the ECO's patch, placement and repair about 20 min, its route about 100 min at 12 threads (run
   eco-length-7), the final steps about 20 min and each sign-off about 70 min. The plan is two makes in one clean
   checkout and build folder, each inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which finds
   release 1.0's stages up to date by the content of their inputs, runs the ECO alone and then both sign-offs side
