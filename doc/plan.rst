@@ -1116,7 +1116,18 @@ sign-off.
 
 Synthesis leaves 100 registers unnamed, in the same order in both netlists.
 They are paired by that order, and the patch stops if a pair differs in its
-next state.
+next state. Synthesis also renames registers. Yosys appends the cell type
+that it inferred, which changes with a register's reset condition (the AHB
+response flops), and of a group of equal registers it keeps one member's
+name, which can differ between syntheses (the BIST collars' shared bg_q,
+kept under reorder bank 0's name in release 1.0 and under lane 7's in the
+patched netlist). A patched register that the released database lacks
+therefore pairs with the released register of the same name without the
+type suffix, or else with the only missing released register that has the
+same last two name parts. The pair keeps the released register, and its D
+pin is a changed endpoint when its next state differs. Without the pairing
+the shared bg_q made every SRAM input pin look changed, and the patch
+removed 2,805 released cells (run eco-length-10).
 
 The ports, the pins and their order, the outline and the place of every
 released cell stay frozen. New cells start at the mean place of the cells
