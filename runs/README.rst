@@ -240,10 +240,10 @@ the design area of the flow's report, cells and the 20 macros.
    * - eco-length-10
      - release 1.0 rebuilt (equal by sha1 to rel-fdf8337), then the combined release 1.1 patch (length and register
        file) with the patch's register pairing, the leaf choice at placement and the new-net slew pass
-     - patch, placement; first repair stopped on RSZ-3006 and run again; route in progress at the time of writing
-     - -4.2 (flow, placed)
+     - patch, placement, repair (the first stopped on RSZ-3006 and ran again); route started
+     - +36.4 (flow, repaired, estimates on new nets)
      - not measured
-     - -55.7 (flow, placed)
+     - +6.0 at FF (flow, repaired)
      - 0 (placement's global route)
      - not measured
      - not measured
