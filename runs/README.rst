@@ -240,12 +240,13 @@ the design area of the flow's report, cells and the 20 macros.
    * - eco-length-10
      - release 1.0 rebuilt (equal by sha1 to rel-fdf8337), then the combined release 1.1 patch (length and register
        file) with the patch's register pairing, the leaf choice at placement and the new-net slew pass
-     - patch, placement, repair (the first stopped on RSZ-3006 and ran again); route started
-     - +36.4 (flow, repaired, estimates on new nets)
+     - patch, placement, repair (the first stopped on RSZ-3006 and ran again), route of every net; the post step's
+       second route after a 1.5 ps hold miss had not ended
+     - -31.3 (flow, extracted, before swaps)
      - not measured
-     - +6.0 at FF (flow, repaired)
+     - -1.5 at FF (flow, extracted)
      - 0 (placement's global route)
-     - not measured
+     - 0 router violations (first route)
      - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the

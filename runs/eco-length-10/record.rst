@@ -94,3 +94,32 @@ buffers. The [[goal]] cells_added of signoff/hualien_lex_eco.toml, set at
 that reason in the configuration.
 
 The route step (every signal net, 12 threads) started at 03:07.
+
+Route and post step
+-------------------
+
+The route of every signal net converged: violations after each iteration
+51,332, 6,906, 4,899, 164, 7, 4, 4, 0. The detailed route took 1 h 53 min at
+12 threads, router peak 47,861 MB (5_9_eco_length_route.odb, sha1
+9aafdcdd9183c0a881aab6da1deaec58c04e0ec7).
+
+The post step read the extracted wires::
+
+  eco_length_post routed: slow setup -31.3 ps hold 8.0 ps, fast setup 243.5 ps hold -1.5 ps
+  eco_length_post routed: 30 setup and 1 hold endpoints below 0 ps, 0 slew and 0 capacitance misses
+  eco_length_post: 2 pins within 5% of the slew limit on 1 drivers, 1 drivers to SLVT, 0 pins over the limit after
+  eco_length_post: 0 new registers on another leaf, 0 leaves changed, 7 left over 30.0 um for want of a nearer leaf with room
+  hold round 1: 119 endpoints below 6 ps (macro inputs 21.0 ps), 116 delay buffers, 3 short of setup room
+  hold round 2: 3 endpoints below 6 ps (macro inputs 21.0 ps), 0 delay buffers, 3 short of setup room
+  eco_length_post: 116 cells added, 232 nets changed, wires of 151456 nets removed
+
+No pin of the routed database was over the slew limit, against 133 in run
+eco-length-9, so the new-net slew pass did its work. The hold miss of 1.5 ps
+at FF made the step add 116 delay buffers and route every net again, but the
+worst endpoint is one of the three that had no setup room for a buffer, so
+the flow's figure stayed at -1.5 ps. The setup miss of -31.3 ps at SS in the
+flow's view is the kind that the final step's threshold-voltage swaps mend
+(run eco-length-9 went from -105.8 to +20.4 ps). A better rule for the post
+step would repair hold after those swaps, or route again only when its
+repair has moved the worst slack; that is not done yet. The second route
+started at 05:55 and had not ended when this record was written.

@@ -114,8 +114,10 @@ State at the commit that carries this text:
   gave databases equal by sha1 to those of rel-fdf8337 (run eco-length-10)
 - open: the ECO of the combined patch. In run eco-length-10 the patch added 1,114 registers and 6,427 cells and
   removed 763 released cells, the placement's global route had no overflow, and the repair met setup (+36.4 ps at
-  SS) and hold (+6.0 ps at FF) in the flow's view with no slew or capacitance miss; its route and final steps had
-  not ended at this commit. Then its whole sign-off under `signoff/hualien_lex_eco.toml` and under `--release`,
+  SS) and hold (+6.0 ps at FF) in the flow's view with no slew or capacitance miss. The route of every net converged
+  to 0 violations, and on its extracted wires no pin was over the slew limit; the flow read setup -31.3 ps at SS
+  before the final swaps and hold -1.5 ps at FF, so the post step routed every net again, which had not ended at
+  this commit, nor had the final steps Then its whole sign-off under `signoff/hualien_lex_eco.toml` and under `--release`,
   the own checks on its database, `make views` and `make eco-image`
 - open: the release run of both releases. Release 1.0's stages take 4 h 16 min to 4 h 43 min from an empty build
   folder (runs eco-length-1 and eco-length-10), the ECO's patch, placement and repair about 20 min, its route about 100 min at 12 threads (run
