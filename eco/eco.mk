@@ -188,7 +188,7 @@ eco-length: $(LENGTH_STAMPS)/eco.done
 # 1.0, the ECO's own configuration and the own checks on its database
 LENGTH_SIGNOFF_CORES ?= 8
 
-signoff-length: $(LENGTH_STAMPS)/eco.done $(ECO_TB)
+signoff-length: $(LENGTH_STAMPS)/eco.done
 	rm -f $(WORK)/signoff-eco.failed
 	$(MAKE) --no-print-directory long-tokens || touch $(WORK)/signoff-eco.failed
 	$(MAKE) --no-print-directory eco-tests || touch $(WORK)/signoff-eco.failed

@@ -24,6 +24,9 @@ $(ECO_TB): $(WORK)/eco/tb.sha
 
 eco-tb: $(ECO_TB)
 
+# the ECO's sign-off bench reads the patched copy
+signoff-length: $(ECO_TB)
+
 # warnings and x options as in the sign-off bench build. The C++ is compiled without optimization, since the
 # tests run for a few microseconds and the build takes under a minute instead of over 20 at -O3.
 define eco_tests_bench
