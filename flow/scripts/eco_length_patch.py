@@ -333,11 +333,11 @@ def main(banned, proved, round_number):
     # suffix, or else with the only released register missing from the patched netlist that has the same last
     # two name parts. A pair keeps the released register, and its D pin is a changed endpoint when its next
     # state differs.
-    def stem(name):
+    def type_free(name):
         return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
     def leaf(name):
-        return ".".join(stem(name).split(".")[-2:])
+        return ".".join(type_free(name).split(".")[-2:])
 
     missing_patched = sorted(name for name in patched.flops()
                              if name not in alias and name not in released.masters)
@@ -346,20 +346,20 @@ def main(banned, proved, round_number):
     by_stem = collections.defaultdict(list)
     by_leaf = collections.defaultdict(list)
     for name in missing_released:
-        by_stem[stem(name)].append(name)
+        by_stem[type_free(name)].append(name)
         by_leaf[leaf(name)].append(name)
     renamed = {}
     taken = set()
     for name in missing_patched:
-        if len(by_stem.get(stem(name), [])) == 1 and by_stem[stem(name)][0] not in taken:
-            renamed[name] = by_stem[stem(name)][0]
+        if len(by_stem.get(type_free(name), [])) == 1 and by_stem[type_free(name)][0] not in taken:
+            renamed[name] = by_stem[type_free(name)][0]
             taken.add(renamed[name])
     for name in missing_patched:
         if name in renamed:
             continue
         candidates = [other for other in by_leaf.get(leaf(name), []) if other not in taken]
         same_leaf = [other for other in missing_patched if other not in renamed and leaf(other) == leaf(name)]
-        if len(candidates) == 1 and len(same_leaf) == 1 and "." in stem(name):
+        if len(candidates) == 1 and len(same_leaf) == 1 and "." in type_free(name):
             renamed[name] = candidates[0]
             taken.add(candidates[0])
     alias.update(renamed)
@@ -393,6 +393,7 @@ def main(banned, proved, round_number):
     for name in new_flops:
         changed.append((name, "D"))
     unnamed_mismatch = []
+    unchanged = {}
     for inst, pins in patched.pins.items():
         master = patched.masters[inst]
         if inst in new_flops or not (master.startswith(("DFF", "fake"))):
@@ -409,6 +410,8 @@ def main(banned, proved, round_number):
                 if inst in alias and inst not in renamed:
                     unnamed_mismatch.append(inst)
                 changed.append((inst, pin))
+            else:
+                unchanged.setdefault((net, released_net), []).append((inst, pin))
     if unnamed_mismatch:
         fail(f"unnamed registers differ in next state: {', '.join(unnamed_mismatch[:5])}")
     for port, (direction, net) in patched.ports.items():
@@ -418,6 +421,24 @@ def main(banned, proved, round_number):
         released_net = released.ports.get(port, (None, None))[1]
         if released_net is None or values_patched[net] != values_released.get(released_net) or net in tainted:
             changed.append(("<port>", port))
+        else:
+            unchanged.setdefault((net, released_net), []).append(("<port>", port))
+
+    # Equal values on the patterns do not make an endpoint unchanged: the fabric reset's port stage changed the
+    # next state of u_regs.data_check only where a rare AHB write condition holds, which no pattern hit, and
+    # sign-off's equivalence check found it (run eco-length-10). Every endpoint left unchanged is proved so, and
+    # one whose proof fails or is not decided is copied like a changed one.
+    if "unchanged_unproved" not in CACHE:
+        pairs = sorted(unchanged)
+        CACHE["unchanged_unproved"] = prove(pairs, patched, released, alias, functions,
+                                            os.path.join(os.path.dirname(os.environ["ECO_REPORT"]),
+                                                         "eco_length_proof_endpoints"))
+        print(f"eco_length_patch: {len(pairs)} unchanged endpoint nets, "
+              f"{len(CACHE['unchanged_unproved'])} not proved unchanged")
+    for pair in sorted(CACHE["unchanged_unproved"]):
+        changed.extend(unchanged[pair])
+    report["endpoints_not_proved_unchanged"] = sorted(f"{inst}/{pin}" for pair in CACHE["unchanged_unproved"]
+                                                      for inst, pin in unchanged[pair])
     report["endpoints_changed"] = len(changed)
 
     # released nets by function
@@ -590,9 +611,12 @@ def main(banned, proved, round_number):
         if name not in flop_insts:
             by_clock[patched.pins[name].get("CLK")].append(name)
     core_flops = set()
+    fab_flops = set()
     for net, names in by_clock.items():
         if clock_root(net) == "clk_core":
             core_flops.update(alias.get(name, name) for name in names)
+        elif clock_root(net) == "clk_fab":
+            fab_flops.update(alias.get(name, name) for name in names)
 
     def stem(name):
         return re.sub(r"\\\[\d+\\\]\$.*$", "", name)
@@ -729,13 +753,16 @@ def main(banned, proved, round_number):
     total = sum(lengths.values()) + len(new_flops)
     room = {index: (total + len(lengths) - 1) // len(lengths) + 2 - length for index, length in lengths.items()}
 
-    anchors = []
-    for name in sorted(core_flops):
-        if name in chain_of:
-            inst = block.findInst(name)
-            anchors.append((centre(inst), name))
+    # a new register joins its chain next to a scan flop of its own clock, so that no shift path crosses clocks
+    # outside the chains' lockup latches (held_lanes is a clk_fab register)
+    anchors = {"clk_core": [], "clk_fab": []}
+    for domain, names in (("clk_core", core_flops), ("clk_fab", fab_flops)):
+        for name in sorted(names):
+            if name in chain_of:
+                anchors[domain].append((centre(block.findInst(name)), name))
     added_to = collections.Counter()
-    for name in new_flops:
+    # clk_fab registers first, since the clk_fab flops share a chain that the clk_core registers could fill
+    for name in sorted(new_flops, key=lambda name: (clock_root(patched.pins[name].get("CLK")) != "clk_fab", name)):
         sibling = sibling_of(name)
         inst = flop_insts[name]
         inst.findITerm("CLK").connect(sibling.findITerm("CLK").getNet())
@@ -743,7 +770,10 @@ def main(banned, proved, round_number):
         x, y = centre(sibling)
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
-        distance, anchor = min(((abs(ax - x) + abs(ay - y)), other) for (ax, ay), other in anchors
+        domain = clock_root(patched.pins[name].get("CLK"))
+        if domain not in anchors:
+            fail(f"new register {name} is clocked from {domain}")
+        distance, anchor = min(((abs(ax - x) + abs(ay - y)), other) for (ax, ay), other in anchors[domain]
                                if room[chain_of[other]] > 0)
         chain = chain_of[anchor]
         room[chain] -= 1
