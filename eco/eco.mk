@@ -142,12 +142,15 @@ LENGTH_POST = LD_PRELOAD=$(JEMALLOC) $(LENGTH_ORFS) NUM_CORES=$(LENGTH_ROUTE_COR
   ECO_OUTPUT=$(LENGTH_RESULTS)/5_9_eco_length_post.odb ECO_REPORT=$(LENGTH_RESULTS)/eco_length_patch.json \
   ECO_SPEF=$(LENGTH_RESULTS)/5_9_eco_length_route.spef ECO_SPEF_KEPT=$(LENGTH_RESULTS)/5_9_eco_length_post_kept.spef \
   ECO_CLOCK_DISTANCE=$(ECO_LENGTH_CLOCK_DISTANCE) ECO_HOLD_MARGIN=$(ECO_LENGTH_HOLD_MARGIN) \
-  ECO_SLEW_MARGIN=$(ECO_LENGTH_POST_SLEW_MARGIN)
+  ECO_SLEW_MARGIN=$(ECO_LENGTH_POST_SLEW_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_LENGTH_HOLD_SETUP_ROOM)
 # drivers of pins within this share of the slew limit, in percent, take SLVT
 ECO_LENGTH_POST_SLEW_MARGIN ?= 5
+# a cell of a hold path goes one threshold voltage slower only while its worst setup slack stays this far, in ps,
+# above 0: 10 ps above the margin that the final step's setup swaps aim for
+ECO_LENGTH_HOLD_SETUP_ROOM ?= 30
 
 $(LENGTH_STAMPS)/post.sha: $(LENGTH_STAMPS)/route.done FORCE
-	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_length_post.tcl flow/scripts/eco_length_setup.tcl flow/scripts/hold_fix.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_CLOCK_DISTANCE) $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_POST_SLEW_MARGIN) $(LENGTH_ROUTE_CORES);)
+	$(call stamp,$(LENGTH_RESULTS)/5_9_eco_length_route.odb $(SDC) $(SETTINGS) flow/scripts/eco_extract.tcl flow/scripts/eco_length_post.tcl flow/scripts/eco_length_setup.tcl flow/scripts/hold_fix.tcl flow/scripts/grt_pre.tcl,echo $(ECO_LENGTH_CLOCK_DISTANCE) $(ECO_LENGTH_HOLD_MARGIN) $(ECO_LENGTH_POST_SLEW_MARGIN) $(ECO_LENGTH_HOLD_SETUP_ROOM) $(LENGTH_ROUTE_CORES);)
 
 $(LENGTH_STAMPS)/post.done: $(LENGTH_STAMPS)/post.sha
 	$(LENGTH_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) ECO_INPUT=$(LENGTH_RESULTS)/5_9_eco_length_route.odb \
