@@ -1110,9 +1110,11 @@ written. The cones of both nets, down to the same register, macro and port
 values as in the simulation, go to ABC as one miter (``&fraig``, then
 ``&sat`` on each output with a limit of 5,000 conflicts), and a patched net
 whose match is not proved, or not decided, is copied further back instead.
-The copy is built again until every match used is proved. The whole netlist
-is then proved against the patched netlist by the equivalence check of
-sign-off.
+The copy is built again until every match used is proved. An endpoint whose
+next state is equal on every pattern is proved unchanged in the same way,
+and one that is not proved is copied like a changed one, since a next state
+can differ only under a rare input condition that no pattern hits. The whole netlist is then proved against the patched netlist
+by the equivalence check of sign-off.
 
 Synthesis leaves 100 registers unnamed, in the same order in both netlists.
 They are paired by that order, and the patch stops if a pair differs in its
@@ -1126,8 +1128,8 @@ therefore pairs with the released register of the same name without the
 type suffix, or else with the only missing released register that has the
 same last two name parts. The pair keeps the released register, and its D
 pin is a changed endpoint when its next state differs. Without the pairing
-the shared bg_q made every SRAM input pin look changed, and the patch
-removed 2,805 released cells (run eco-length-10).
+a renamed shared register such as bg_q would make every SRAM input pin
+behind it look changed.
 
 The ports, the pins and their order, the outline and the place of every
 released cell stay frozen. New cells start at the mean place of the cells
@@ -1136,8 +1138,10 @@ released cell locked, then spreads them to a target density of 0.70, and
 they are legalized with one free site kept on either side of each, so that
 they do not pack the free space beside their fan-in. New registers are scan
 flops (SDFH of the same drive and flavour) and join the scan chain just
-ahead of the nearest core scan flop on a chain that has room, so that the
-16 chains end within two flops of an even share.
+ahead of the nearest scan flop of their own clock on a chain that has room,
+clk_fab registers first, so that no shift path crosses between clk_core and
+clk_fab outside the chains' lockup latches and the 16 chains end within two
+flops of an even share.
 
 Each new register is first hung on the clock leaf of the released register
 of the same clock whose name is nearest. Once placed, a new register more
@@ -1163,9 +1167,15 @@ placement stays as described, and the wiring of the whole block is new.
 After the route, a step reads the extracted wires
 (``flow/scripts/eco_length_post.tcl``). The driver of a pin within 5% of the
 0.32 ns slew limit takes the SLVT flavour of its own width, which keeps
-every wire. Only when a clock leaf must still change, hold misses or a slew
-miss is left does the step repair with placement estimates on the changed
-nets and route every signal net again. The threshold-voltage swaps of the
+every wire. A hold miss, or an endpoint within 1 ps of one, then takes
+one flavour slower on cells of its path, from the endpoint back to the
+launching register, while each such cell's own worst setup slack stays at
+least 30 ps, which also keeps every wire; a delay buffer needs setup room at
+the endpoint pin itself, which a miss beside a long path lacks. Only when a
+clock leaf must still change, a slew miss is left, or hold misses are left
+and the step's buffer repair moves the worst hold slack or their count, does
+the step repair with placement estimates on the changed nets and route every
+signal net again. The threshold-voltage swaps of the
 final step aim at 20 ps of setup at SS, since release 1.0's flow view read
 setup at SS 9.6 ps above sign-off's.
 
