@@ -22,12 +22,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "released cells that the patch of release 1.1 leaves without a load are removed: logic whose function the new length bits replace, the register file's core lane count and its snapshot copy and the response logic that the new reset and transfer rules replace, the buffers and hold cells on those nets, and the four ties that held bit 31 of each token word in u_reorder.wdata_q at zero; each is listed by the name that the check prints"
 
 # eco targets
-# run eco-length-10, the patch of the length and the register file on the released database: 7,541 cells (1,114
-# of them scan flops), 763 released cells removed, 4,738 released nets touched. The length alone removed 657
+# run eco-length-11, the patch of the length and the register file on the released database: 7,542 cells (1,114
+# of them scan flops), 768 released cells removed, 4,737 released nets touched. The length alone removed 657
 # (run eco-length-1); the register file patch removes the core's lane count, its snapshot copy and the logic of
-# the response and transfer rules that it replaces, so cells_removed allows 800. Its repair added 1,212 cells (588
-# hold buffers, 604 slew and wire buffers, most of them from the pass that repairs new nets at a 40% slew margin,
-# and 20 for setup), 8,753 in all against 7,551 for the length alone (run eco-length-7), so cells_added allows
+# the response and transfer rules that it replaces, so cells_removed allows 800. Its repair added 1,220 cells (607
+# hold buffers, 598 slew and wire buffers, most of them from the pass that repairs new nets at a 40% slew margin,
+# and 15 for setup), 8,762 in all against 7,551 for the length alone (run eco-length-7), so cells_added allows
 # 9,000.
 # nets_rerouted was first set at 20,000 for a route of the touched nets alone. Those routes stopped on DRT-1231
 # at pins of kept nets (runs eco-length-1 to eco-length-4), so the ECO routes every signal net again (150,385
