@@ -122,4 +122,43 @@ flow's view is the kind that the final step's threshold-voltage swaps mend
 (run eco-length-9 went from -105.8 to +20.4 ps). A better rule for the post
 step would repair hold after those swaps, or route again only when its
 repair has moved the worst slack; that is not done yet. The second route
-started at 05:55 and had not ended when this record was written.
+started at 05:55.
+
+Second route, final step and sign-off
+-------------------------------------
+
+The second route converged: violations 51,780, 6,890, 5,070, 160, 39, 0,
+in 2 h 0 min at 12 threads (router peak 47,742 MB). The final step read the
+extracted wires and swapped 372 cells one flavour faster::
+
+  eco_vt before: slow setup -47.5 ps hold 8.1 ps, fast setup 235.5 ps hold 1.4 ps
+  eco_vt round 0: 366 setup endpoints under 20 ps, 366 swaps
+  eco_vt round 1: 6 setup endpoints under 20 ps, 6 swaps
+  eco_vt after: slow setup 21.9 ps hold 8.1 ps, fast setup 235.6 ps hold 1.4 ps
+
+Fill and GDS followed. The whole ``make eco-length`` took 4 h 53 min at a
+peak of 49.0 GB.
+
+``signoff run signoff/hualien_lex_eco.toml --record -j 12`` on that database
+was stopped after 31 minutes, before rtl, goals, levels, faults and record
+had reported. Of the checks that reported, lock, placement, size,
+structure, grid, bench (16 of 16), design, coverage, frozen (763 names
+excepted), mutants, crossings, gatesim (24 of 24), power, macros, drc,
+parasitics, electrical (19 of 19, no pin over the slew limit), corners, lvs,
+ir, exceptions, constrained, clocks and sdc passed. Two failed:
+
+- slack, hold in shift mode at SS, TT and FF (-175.7, -131.2 and -108.7 ps)
+  on one endpoint, u_regs.held_lanes[4]/QN to u_regs.snap_err_count[0][15]/SI:
+  the patch had chained the new clk_fab register ahead of a clk_core flop.
+  Every other slack item passed.
+- equiv: the next state of u_regs.data_check differed from the synthesized
+  netlist. The patch had taken it as unchanged because its next state was
+  equal on every simulation pattern; it differs only under a rare AHB write
+  condition.
+
+Both are mended in the patch (commit 16ed30a): every endpoint that the
+patterns leave unchanged is proved so with ABC, and a new register joins its
+chain beside a scan flop of its own clock. The post step's second route for
+a hold miss that its repair did not move is replaced by hold swaps to a
+slower threshold voltage (commit db2d68f). Run eco-length-11 repeats the ECO
+with both.
