@@ -190,8 +190,7 @@ endef
 views-base: $(VT_STAMPS)/vt.done
 	$(call views_recipe,$(VT_ORFS),$(WORK)/logs/asap7/hualien_lex/vt)
 
-views: $(LENGTH_STAMPS)/eco.done
-	$(call views_recipe,$(LENGTH_ORFS),$(LENGTH_LOGS))
+# make views, for the ECO's database, is in eco/eco.mk, after the names that its prerequisite uses
 
 # sign-off
 # the project's own checks. Every one runs even when an earlier one fails, so that a single

@@ -187,6 +187,10 @@ $(LENGTH_STAMPS)/eco.done: $(LENGTH_STAMPS)/final.sha
 
 eco-length: $(LENGTH_STAMPS)/eco.done
 
+# hand-off views of the ECO's database (the recipe is views_recipe of the Makefile)
+views: $(LENGTH_STAMPS)/eco.done
+	$(call views_recipe,$(LENGTH_ORFS),$(LENGTH_LOGS))
+
 # sign-off of the ECO: the long-token test and the register file tests, each of which must also fail on release
 # 1.0, the ECO's own configuration and the own checks on its database
 LENGTH_SIGNOFF_CORES ?= 8
