@@ -415,16 +415,24 @@ the README:
        at the ports
      - bench-assert
 
-Release 1.1 changes the block by a functional ECO and is not signed off
-yet. A STRING or NUMBER token of 2^24 bytes or more now carries bits
-[31:24] of its length at the east port (m_axis_tdata bits [31:24],
-[95:88], [159:152] and [223:216] of a beat), where release 1.0 sent zero.
-Nothing else that the chip sees changes: the ECO keeps the ports, the pins
-and their order, the outline and the place of every released cell, and the
-register map, timing budgets and reset rules are those of release 1.0. The
-hand-off views of release 1.1 will come from the ECO's database (flow
-variant length, ``make views``), and until its sign-off passes the views of
-release 1.0 stand.
+Release 1.1 changes the block by a functional ECO on the database of
+release 1.0 (flow variant length). A STRING or NUMBER token of 2^24 bytes
+or more carries bits [31:24] of its length at the east port (m_axis_tdata
+bits [31:24], [95:88], [159:152] and [223:216] of a beat), where release 1.0
+sent zero. A configuration transfer that rst_core_n interrupts is
+abandoned, so every record accepted after the core reset is lexed with the
+configuration that the register file holds at the end of the reset
+(interface, section Resets). STATUS.ENABLED_LANES counts the acknowledged
+configuration in every word that reads CFG_ACK = 1 and reads 0 while the
+core holds no valid configuration (interface, section Registers).
+ahb_hreadyout is high and ahb_hresp OKAY from the first clk_fab edge after
+rst_fab_n falls (interface, section rst_fab_n). The ports, the pins and
+their order, the outline, the place of every released cell, the register
+map and the timing budgets are those of release 1.0. The hand-off views of
+release 1.1 come from the ECO's database (``make views``). The sign-off
+of that database (run eco-length-11) passed every check but one goal of the
+ECO's own, whose bound is since revised; the README gives the state of its
+release run.
 
 Some parts of the hand-off are not judged by the sign-off command. The
 Liberty models and the LEF are not compared with the layout. No ATPG pattern

@@ -240,13 +240,25 @@ the design area of the flow's report, cells and the 20 macros.
    * - eco-length-10
      - release 1.0 rebuilt (equal by sha1 to rel-fdf8337), then the combined release 1.1 patch (length and register
        file) with the patch's register pairing, the leaf choice at placement and the new-net slew pass
-     - patch, placement, repair (the first stopped on RSZ-3006 and ran again), route of every net; the post step's
-       second route after a 1.5 ps hold miss had not ended
-     - -31.3 (flow, extracted, before swaps)
+     - patch, placement, repair (the first stopped on RSZ-3006 and ran again), route of every net, the post
+       step's second route after a 1.5 ps hold miss, 372 threshold-voltage swaps, fill and GDS; its sign-off was
+       stopped after 31 min with slack (hold in shift across clocks) and equiv (u_regs.data_check) failed
+     - +21.9 (flow, extracted, after swaps; -47.5 before)
      - not measured
-     - -1.5 at FF (flow, extracted)
+     - +1.4 at FF (flow, extracted); -175.7 in shift at SS (sign-off)
      - 0 (placement's global route)
-     - 0 router violations (first route)
+     - 0 router violations
+     - not measured
+   * - eco-length-11
+     - as eco-length-10, with every unchanged endpoint proved, new registers chained by clock and the post step's
+       hold swaps (commits 16ed30a and db2d68f)
+     - patch, placement, repair, route of every net, post step with 2 hold swaps and the wires kept, 496
+       threshold-voltage swaps, fill and GDS; sign-off failed only the goal cells_resized (508 against 500, now 650)
+     - +24.0 at SS (sign-off); +24.5 (flow, extracted, after swaps; -35.8 before)
+     - not measured
+     - +3.3 at FF, +7.9 at SS (sign-off)
+     - 0 (placement's global route)
+     - 0 router violations
      - not measured
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
