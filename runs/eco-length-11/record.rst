@@ -182,3 +182,20 @@ ps in release 1.0), electrical has no pin over a limit (worst data slew
 0.299 ns at SS), IR drop is 1.18% on VDD and 1.05% on VSS, and the workload
 draws 178.4 mW (177.7 mW in release 1.0), estimates on the assumed macro
 power.
+
+Own checks
+----------
+
+The own checks of the ECO ran after the sign-off step in the same make,
+each on the final database, and each passed::
+
+  eco_frozen_except: pass, signoff/hualien_lex_eco.except.toml lists the 768 cells that the patch removed
+  check_floorplan: note: 16 chains of 1629 to 1664 flops
+  check_vt: 152025 cells, LVT 38856, RVT 97578, SLVT 15591 (10.3%)
+  scan_shift: PASS: 16 chains shift 1728 cycles
+  scan_capture: PASS: 26580 flops in 16 chains captured no unknown in 2 patterns
+  reset_xcheck: PASS
+  pin_order_eco: pass, 307 east pins as in .../east_pin_order_start.txt
+
+The make exited with status 1, because its sign-off step had failed on the
+goal. ``make views`` built the hand-off views of the database in 9.4 min.

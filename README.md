@@ -127,9 +127,10 @@ Sign-off verdicts of run eco-length-11 (in `make signoff-length LENGTH_SIGNOFF_C
 - `signoff run signoff/hualien_lex_eco.toml --release -j 12` on the same database, with the revised bound: running
   at this commit
 - the long-token test and the three register-file tests pass on the RTL of release 1.1, and each fails on release
-  1.0 with its fault. Of the own checks, frozen-except-eco and check-final-eco (floorplan, chains and SLVT share)
-  pass; the scan shift and capture simulations, the reset simulation and the east pin order were running at this
-  commit
+  1.0 with its fault. Every own check of the ECO passes on its database: frozen-except-eco (768 names),
+  check-final-eco (floorplan, 16 chains of 1,629 to 1,664 flops, SLVT 10.3%), scan-shift-eco (16 chains shift 1,728
+  cycles), scan-capture-eco (no unknown in 2 patterns with every SRAM read unknown), reset-xcheck-eco and
+  pin-order-eco (307 east pins in the released order). The make itself exited 1, since its sign-off step had failed
 
 State at the commit that carries this text:
 
