@@ -253,7 +253,7 @@ the design area of the flow's report, cells and the 20 macros.
      - as eco-length-10, with every unchanged endpoint proved, new registers chained by clock and the post step's
        hold swaps (commits 16ed30a and db2d68f)
      - patch, placement, repair, route of every net, post step with 2 hold swaps and the wires kept, 496
-       threshold-voltage swaps, fill and GDS; sign-off failed only the goal cells_resized (508 against 500, now 650)
+       threshold-voltage swaps, fill and GDS; the recording sign-off failed only the goal cells_resized (508 against 500, now 650); --release: SIGNOFF PASS
      - +24.0 at SS (sign-off); +24.5 (flow, extracted, after swaps; -35.8 before)
      - not measured
      - +3.3 at FF, +7.9 at SS (sign-off)

@@ -199,3 +199,18 @@ each on the final database, and each passed::
 
 The make exited with status 1, because its sign-off step had failed on the
 goal. ``make views`` built the hand-off views of the database in 9.4 min.
+
+Release bars
+------------
+
+With the revised bound, ``signoff run signoff/hualien_lex_eco.toml
+--release -j 12 --out build/signoff-eco-release`` ran on the same database
+from 19:58 for 87 min, with the own checks beside it for most of its first
+hour::
+
+  PASS  rtl          6 of 6 items passed, 5178 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS hualien_lex_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: the release run of both releases from one empty build folder.

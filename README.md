@@ -53,7 +53,7 @@ Other figures of the vt variant: power on the workload 177.7 mW (142.3 mW of it 
 
 ## Status
 
-The block is **signed off**: `signoff run --release` on the vt variant of the release run rel-fdf8337 ends `SIGNOFF PASS`. The RTL passes every bench run, coverage and mutants and is frozen. In that run every sign-off
+The block is **signed off**: `signoff run --release` on the vt variant of the release run rel-fdf8337 ends `SIGNOFF PASS`. Release 1.1, the ECO on that database, ends `SIGNOFF PASS` under `signoff run signoff/hualien_lex_eco.toml --release` (run eco-length-11, section Release 1.1 below). The RTL passes every bench run, coverage and mutants and is frozen. In that run every sign-off
 check passes: slack (setup and hold in every mode at SS, TT and FF), clocks (clock slew 54.2 ps against
 60 ps at TT), electrical, crossings, constraints, routing, DRC, LVS, IR drop, power and goals; the own checks pass
 on the same database.
@@ -86,7 +86,7 @@ Open (see `signoff/pending` and `runs/`):
   is free again, and the BIST collar mutant, which a proof shows equivalent at the ports but the sign-off still
   counts (`runs/mutants.rst`)
 
-### Release 1.1
+### Release 1.1 (signed off on the ECO's database)
 
 Release 1.1 changes the RTL in four places, as one functional ECO on the signed-off vt database (doc/plan.rst,
 section ECO). The released RTL stays in `rtl/`; `eco/rtl.patch` and `eco/regs.patch` change a copy:
@@ -124,8 +124,9 @@ Sign-off verdicts of run eco-length-11 (in `make signoff-length LENGTH_SIGNOFF_C
   the configuration. Every other check passed, among them equiv (6 of 6), frozen (768 names excepted), slack (63
   of 63), electrical, clocks, crossings, gatesim (24 of 24), drc, lvs and ir. The run wrote the ECO's rows of
   `runs/signoff.csv`
-- `signoff run signoff/hualien_lex_eco.toml --release -j 12` on the same database, with the revised bound: running
-  at this commit
+- `signoff run signoff/hualien_lex_eco.toml --release -j 12 --out build/signoff-eco-release` on the same database,
+  with the revised bound: `SIGNOFF PASS hualien_lex_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults` (87 min; goals 11 of 11, record 24 of 24 against the rows that the recording run wrote)
 - the long-token test and the three register-file tests pass on the RTL of release 1.1, and each fails on release
   1.0 with its fault. Every own check of the ECO passes on its database: frozen-except-eco (768 names),
   check-final-eco (floorplan, 16 chains of 1,629 to 1,664 flops, SLVT 10.3%), scan-shift-eco (16 chains shift 1,728
