@@ -431,7 +431,8 @@ their order, the outline, the place of every released cell, the register
 map and the timing budgets are those of release 1.0. The hand-off views of
 release 1.1 come from the ECO's database (``make views``). The release bars
 of the ECO's sign-off configuration pass on that database (run
-eco-length-11).
+eco-length-11). The release run of both releases from a clean checkout has
+not been made, so release 1.1 is not signed off.
 
 Some parts of the hand-off are not judged by the sign-off command. The
 Liberty models and the LEF are not compared with the layout. No ATPG pattern

@@ -882,7 +882,10 @@ traffic is lexed correctly at the lower rate. The burst runs of the
 testbench (signoff/bursts.toml) measure it. The figures below are from
 ``signoff run signoff/bursts.toml --only design,bench`` at commit 96027f7,
 except that of burst, which test=unpadded of the main testbench measures in
-the same run as the workload.
+the same run as the workload. Each set from burst to burst10 holds 64
+records, four on each lane; burst_mirror holds 128, eight on each lane, and
+burst_rounds 192, 64 in each round. The figures hold for sets of these
+sizes.
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,7 @@ Other figures of the vt variant: power on the workload 177.7 mW (142.3 mW of it 
 
 ## Status
 
-The block is **signed off**: `signoff run --release` on the vt variant of the release run rel-fdf8337 ends `SIGNOFF PASS`. Release 1.1, the ECO on that database, ends `SIGNOFF PASS` under `signoff run signoff/hualien_lex_eco.toml --release` (run eco-length-11, section Release 1.1 below). The RTL passes every bench run, coverage and mutants and is frozen. In that run every sign-off
+Release 1.0 is **signed off**: `signoff run --release` on the vt variant of the release run rel-fdf8337 ends `SIGNOFF PASS`. Release 1.1, the ECO on that database, is **not signed off**: the database of run eco-length-11 ends `SIGNOFF PASS` under `signoff run signoff/hualien_lex_eco.toml --release`, but its recording run ended `SIGNOFF FAIL` on a goal whose bound was revised afterwards, and the release run of both releases from a clean checkout has not been made (section Release 1.1 below; `signoff/pending`, row release_run). The RTL of release 1.0 passes every bench run, coverage and mutants and is frozen. In run rel-fdf8337 every sign-off
 check passes: slack (setup and hold in every mode at SS, TT and FF), clocks (clock slew 54.2 ps against
 60 ps at TT), electrical, crossings, constraints, routing, DRC, LVS, IR drop, power and goals; the own checks pass
 on the same database.
@@ -76,6 +76,8 @@ Closed:
   in that checkout built every hand-off view (6.4 minutes)
 
 Open (see `signoff/pending` and `runs/`):
+- release 1.1 is not signed off: the release run of both releases from one clean checkout has not been made
+  (section Release 1.1)
 - records longer than the reorder pool absorbs behind them can have records on other lanes cut or discarded.
   With the other 15 lanes carrying rated 160-byte records in turn, an oldest record of 16 beats lost nothing and
   one of 17 beats had 9 records cut; a record of 40,044 bytes behind 375 rated records had 248 of them
@@ -86,7 +88,7 @@ Open (see `signoff/pending` and `runs/`):
   is free again, and the BIST collar mutant, which a proof shows equivalent at the ports but the sign-off still
   counts (`runs/mutants.rst`)
 
-### Release 1.1 (signed off on the ECO's database)
+### Release 1.1 (not signed off: the release run is missing)
 
 Release 1.1 changes the RTL in four places, as one functional ECO on the signed-off vt database (doc/plan.rst,
 section ECO). The released RTL stays in `rtl/`; `eco/rtl.patch` and `eco/regs.patch` change a copy:
@@ -149,7 +151,11 @@ State at the commit that carries this text:
   one clean checkout and build folder, each inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which
   finds release 1.0's stages up to date by the content of their inputs, runs the ECO alone and then both sign-offs
   side by side. It has not been run; the database of run eco-length-11 came from the same makes in a checkout whose
-  release 1.0 stages run eco-length-10 had built
+  release 1.0 stages run eco-length-10 had built, at the flow of commit db2d68f. Files of the ECO changed after that
+  commit (the frozen except list, the goal bound and comments of its configuration, the `make views` rule), and the
+  recording sign-off was not run again after the bound changed. Until the release run ends in `SIGNOFF PASS` for both
+  releases, under `--record` and `--release`, with every own check passing, release 1.1 stays open in
+  `signoff/pending` (row release_run)
 
 `flow/scripts/eco_length_clock.tcl`, the clock step that chose the new registers' leaves after the route and routed
 every net a second time, is no longer part of the build or CI. It stays in the tree and runs at commit f9cbe3a
