@@ -260,6 +260,17 @@ the design area of the flow's report, cells and the 20 macros.
      - 0 (placement's global route)
      - 0 router violations
      - not measured
+   * - rel-b4f2daa
+     - commit c02ff05 (frozen) for release 1.0, in a clean clone of commit b4f2daa
+     - first make of the release run of both releases: ``make vt NUM_CORES=12`` from an empty build folder, every
+       stage of release 1.0 to its vt database (databases equal by sha1 to rel-fdf8337); the second make
+       (``make signoff``, the ECO and both sign-offs) and the --release runs not run yet
+     - as rel-fdf8337 (same database; no sign-off run here yet)
+     - as rel-fdf8337
+     - as rel-fdf8337
+     - 0
+     - 0 router violations
+     - 28,037
 
 The test and sizing runs of release 1.1 have records of their own beside this file: eco-long-tokens (the
 long-token test on the RTL of both releases), eco-tests (the register-file tests on the RTL of both releases),

@@ -153,7 +153,10 @@ State at the commit that carries this text:
   side by side. It has not been run; the database of run eco-length-11 came from the same makes in a checkout whose
   release 1.0 stages run eco-length-10 had built, at the flow of commit db2d68f. Files of the ECO changed after that
   commit (the frozen except list, the goal bound and comments of its configuration, the `make views` rule), and the
-  recording sign-off was not run again after the bound changed. Until the release run ends in `SIGNOFF PASS` for both
+  recording sign-off was not run again after the bound changed. The release run rel-b4f2daa
+  (`runs/rel-b4f2daa/record.rst`) has made its first make: `make vt NUM_CORES=12` in a clean clone of commit b4f2daa
+  with an empty build folder ended with exit status 0 after 5 h 20 min, and its databases equal rel-fdf8337's by sha1.
+  Its second make (`make signoff SIGNOFF_ARGS=--record`) and the two --release runs have not been run. Until the release run ends in `SIGNOFF PASS` for both
   releases, under `--record` and `--release`, with every own check passing, release 1.1 stays open in
   `signoff/pending` (row release_run)
 
