@@ -387,7 +387,7 @@ view with a 10% derate, so figures that depend on them are estimates.
 Status
 ------
 
-The block is signed off. The release-bar sign-off (``signoff run
+Release 1.0 is signed off. The release-bar sign-off (``signoff run
 --release``) of the vt variant of run rel-fdf8337 ended SIGNOFF PASS with
 29 checks passing, among them slack in every mode at SS, TT and FF, clocks
 (clock slew 54.2 ps against 60 ps at TT), electrical, crossings,
@@ -405,6 +405,17 @@ the README:
    * - item
      - figure
      - run
+   * - release 1.1 sign-off
+     - the release run of both releases from one clean checkout is not
+       complete: make vt made, make signoff with --record and the two
+       --release runs not made
+     - rel-b4f2daa
+   * - loss behind records longer than the reorder pool absorbs
+     - with the other 15 lanes carrying rated 160-byte records in turn, an
+       oldest record of 16 beats lost nothing and one of 17 beats had 9
+       records cut; a record of 40,044 bytes behind 375 rated records had
+       248 of them discarded (interface, section No-loss limits)
+     - interface-figures
    * - throughput with token runs in step on every lane
      - 11.711 to 15.634 bytes per cycle against 16, and 9.729 with
        records cut on dense rounds
