@@ -407,9 +407,9 @@ the README:
      - run
    * - release 1.1 sign-off
      - the release run of both releases from one clean checkout is not
-       complete: make vt made, make signoff with --record and the two
-       --release runs not made
-     - rel-b4f2daa
+       complete: make vt made up to the base route, the rest of make vt,
+       make signoff with --record and the two --release runs not made
+     - rel-b609a21
    * - loss behind records longer than the reorder pool absorbs
      - with the other 15 lanes carrying rated 160-byte records in turn, an
        oldest record of 16 beats lost nothing and one of 17 beats had 9

@@ -263,9 +263,20 @@ the design area of the flow's report, cells and the 20 macros.
    * - rel-b4f2daa
      - commit c02ff05 (frozen) for release 1.0, in a clean clone of commit b4f2daa
      - first make of the release run of both releases: ``make vt NUM_CORES=12`` from an empty build folder, every
-       stage of release 1.0 to its vt database (databases equal by sha1 to rel-fdf8337); the second make
-       (``make signoff``, the ECO and both sign-offs) and the --release runs not run yet
-     - as rel-fdf8337 (same database; no sign-off run here yet)
+       stage of release 1.0 to its vt database (databases equal by sha1 to rel-fdf8337); the build folder was lost
+       before the second make (``make signoff``, the ECO and both sign-offs), which was not run
+     - as rel-fdf8337 (same database; no sign-off run)
+     - as rel-fdf8337
+     - as rel-fdf8337
+     - 0
+     - 0 router violations
+     - 28,037
+   * - rel-b609a21
+     - commit c02ff05 (frozen) for release 1.0, in a clean clone of commit b609a21
+     - release run of both releases started again: ``make vt NUM_CORES=12`` from an empty build folder to the base
+       route (databases to ``5_route.odb`` equal by sha1 to rel-fdf8337), stopped at the start of the ECO stage;
+       the rest of the release run not run yet
+     - as rel-fdf8337 (same database to the base route)
      - as rel-fdf8337
      - as rel-fdf8337
      - 0

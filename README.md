@@ -148,15 +148,21 @@ State at the commit that carries this text:
 - open: the release run of both releases. Release 1.0's stages take 4 h 16 min to 4 h 43 min from an empty build
   folder (runs eco-length-1 and eco-length-10), the ECO about 3 h (run eco-length-11: patch, placement and repair
   19 min, route 2 h 13 min, post and final steps 24 min) and each sign-off 70 to 110 min. The plan is two makes in
-  one clean checkout and build folder, each inside six hours: `make vt NUM_CORES=12`, then `make signoff`, which
+  one clean checkout and build folder, each inside six hours on the hosts of those runs (on the host of run
+  rel-b609a21 the first make takes longer, so it is made in parts): `make vt NUM_CORES=12`, then `make signoff`, which
   finds release 1.0's stages up to date by the content of their inputs, runs the ECO alone and then both sign-offs
   side by side. It has not been run; the database of run eco-length-11 came from the same makes in a checkout whose
   release 1.0 stages run eco-length-10 had built, at the flow of commit db2d68f. Files of the ECO changed after that
   commit (the frozen except list, the goal bound and comments of its configuration, the `make views` rule), and the
-  recording sign-off was not run again after the bound changed. The release run rel-b4f2daa
-  (`runs/rel-b4f2daa/record.rst`) has made its first make: `make vt NUM_CORES=12` in a clean clone of commit b4f2daa
-  with an empty build folder ended with exit status 0 after 5 h 20 min, and its databases equal rel-fdf8337's by sha1.
-  Its second make (`make signoff SIGNOFF_ARGS=--record`) and the two --release runs have not been run. Until the release run ends in `SIGNOFF PASS` for both
+  recording sign-off was not run again after the bound changed. Run rel-b4f2daa
+  (`runs/rel-b4f2daa/record.rst`) made the first make, `make vt NUM_CORES=12` in a clean clone of commit b4f2daa with
+  an empty build folder (exit status 0 after 5 h 20 min, databases equal to rel-fdf8337's by sha1), and its build
+  folder was lost before the second make. The release run rel-b609a21 (`runs/rel-b609a21/record.rst`), in a clean
+  clone of commit b609a21 with an empty build folder, has made the first make up to the base route: every database
+  to `5_route.odb` equals rel-fdf8337's by sha1; the make was stopped at the start of release 1.0's ECO stage, since
+  on that host the detailed route took 231.5 minutes and the ECO stage (138 minutes in rel-b4f2daa) could not
+  end in the working window. Still to run in that checkout: `make vt NUM_CORES=12` from the ECO stage, `make signoff
+  SIGNOFF_ARGS=--record` and the two --release runs. Until the release run ends in `SIGNOFF PASS` for both
   releases, under `--record` and `--release`, with every own check passing, release 1.1 stays open in
   `signoff/pending` (row release_run)
 
